@@ -1,0 +1,26 @@
+# Channel partition (four copies in rac_top): limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 120000                 # ceiling: twice the estimate of 60,000
+
+[limits]
+ir_drop_pct = 0.5              # this level's share of the 2.5% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 1.5 }
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.6779             # 1.475 GHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0                # scan shift, 200 MHz
+uncertainty_ns = [0.008, 0.020]
