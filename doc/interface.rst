@@ -236,7 +236,8 @@ five fabric cycles of wait states.
        out of phase, cleared by ``REARM``. Bit 4 ``HOLD``: the timer waits at a boundary
        for ``frame_sync``. Bit 5 ``CAL_COMPLETE``: all 256 shadow entries were written
        since the last swap or main reset. Bit 6 ``CAL_SELECT``: which calendar memory is
-       active. Bits 1 to 6 are copies from the main domain.
+       active. Bits 0 to 6 are copies from the main domain, so a main reset clears
+       ``COMMIT_PENDING`` once the reset has been copied across.
    * - ``0x00C``
      - ``IRQ_STATUS``
      - RW1C
@@ -320,7 +321,9 @@ nothing.
    * - Write to ``FEC``, ``CHAN_CFG_K`` or ``CALENDAR``
      - ``COMMIT_PENDING`` is 1
    * - Write to ``CTRL`` with ``COMMIT`` set
-     - ``COMMIT_PENDING`` is 1, ``MAIN_RESET`` is 1, or ``CAL_COMPLETE`` is 0
+     - ``COMMIT_PENDING`` is 1, ``MAIN_RESET`` is 1, ``CAL_COMPLETE`` is 0, or the shadow
+       registers hold an illegal setting: B that does not divide 256 (B = 0 included), G not
+       less than B, or an enabled channel with N above 240 or C above N P
    * - Any access to a main-domain register
      - ``MAIN_RESET`` is 1, or the main domain enters reset during the access
 

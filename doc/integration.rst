@@ -1,0 +1,178 @@
+Eufaula-RAC integration notes
+=============================
+
+Eufaula-RAC is a hard block of about 930 by 155 um that sits between the client MAC/PCS on
+its north side and the FEC encoder on its south side. The DSP contains two instances, one
+for each optical carrier. They are identical, share no logic and are built from one set of
+views. Both can run from the same ``clk`` and ``fabric_clk``, while each has separate
+clients, line port, AHB select, ``frame_sync``, resets and scan pins. ``ID`` reads the
+same value in both, so software tells them apart by their address windows.
+
+The ports and registers are specified in the Eufaula-RAC interface, and the floorplan and
+clocking in the Eufaula-RAC plan. The LEF gives the exact pin positions.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - North
+     - ``client0_*`` to ``client3_*``
+     - Each client's pins lie directly above its channel, client 0 at the west end and
+       client 3 at the east end. ``u_channel2`` and ``u_channel3`` are mirrored about the
+       y axis, so the bits of clients 0 and 1 run west to east in bit order and those of
+       clients 2 and 3 east to west.
+   * - North
+     - ``clk``
+     - At the centre of the edge, fed from the chip's clock spine.
+   * - South
+     - ``line_data``, ``line_valid``
+     - In the middle half of the edge (about x = 232 to 698 um), in the encoder's bit
+       order with ``line_data[0]`` at the west end.
+   * - West
+     - ``ahb_*``, ``irq``, ``frame_sync``, ``fabric_clk``, ``rst_n``, ``fabric_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Beside the top region.
+   * - East
+     - None
+     -
+
+The block routes signals on M1 to M7 and carries power on M8 and M9, so the chip cannot
+route over it. Power enters only at the six ``VDD`` and ``VSS`` pin pairs on M9 listed in
+the Eufaula-RAC plan, section Power, and the chip's bumps must land on them.
+
+Clocks and modes
+----------------
+
+``clk`` runs at 1.475 GHz (677.9 ps) and ``fabric_clk`` at 500 MHz, asynchronous to it.
+From the ``clk`` pin the block's tree reaches its flops and SRAMs at about 500 ps (at most
+640 ps), which the chip's clock spine should take into account. The pin drives about 117
+um of M7 (about 17 fF) before the first buffer.
+
+There are two modes. In ``func`` both clocks run at speed and ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both clock pins carry the 200 MHz scan clock and the 44
+scan chains shift. The scan shift simulation states each chain's length and polarity.
+
+Resets
+------
+
+``rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the pins, and each can
+be asserted alone. Both clocks must keep running while a reset is low, because the logic
+behind the synchronizers resets synchronously. What each reset clears is given in the
+Eufaula-RAC interface, section Resets.
+
+Clients
+-------
+
+A client must follow ``clientK_credit_init``. While it is high the client clears its
+credit count and sends nothing. A 400G client needs about 4.24 words per cycle, which 80
+credits sustain only if the client takes at most 14 cycles from a credit at its pins to
+the lane that spends it. A slower turn-around lowers the client's rate and shows up as
+underruns.
+
+Software sequences
+------------------
+
+Register accesses are 32-bit word accesses. A main-domain register adds about five fabric
+cycles of wait states, so writing the whole calendar takes about 3 us.
+
+Rate change
+~~~~~~~~~~~
+
+#. Read ``STATUS`` and continue when ``COMMIT_PENDING`` and ``MAIN_RESET`` are 0.
+#. Write ``FEC`` and all four ``CHAN_CFG_K``.
+#. Write all 256 ``CALENDAR`` entries. The calendar must keep both parts of the calendar
+   rule, and each channel's quarters must add up to its N (Eufaula-RAC interface, section
+   Calendar). ``CAL_COMPLETE`` then reads 1.
+#. Write ``CTRL`` with ``COMMIT`` set. OKAY means that the change is staged. ERROR means
+   that it was refused, and ``STATUS`` shows why.
+#. Poll ``STATUS`` until ``COMMIT_PENDING`` reads 0. The calendars have then swapped, and
+   the first line word of the new configuration leaves the pins within about 24 cycles.
+   While the timer is locked the whole change takes at most about 0.54 us from the OKAY.
+
+After a main reset
+~~~~~~~~~~~~~~~~~~
+
+#. Wait until ``MAIN_RESET`` reads 0. Main-domain registers give ERROR until then.
+#. The counters read 0, all channels are disabled and ``line_valid`` is low. ``FEC`` and
+   ``CHAN_CFG_K`` kept their values.
+#. Write all 256 ``CALENDAR`` entries again, then commit as above. The timer starts with
+   the next ``frame_sync``, and traffic resumes two superframes after the commit.
+
+After a fabric reset
+~~~~~~~~~~~~~~~~~~~~
+
+Traffic goes on with the active configuration, and a commit staged before the reset still
+lands. The first access after the reset is held with wait states until the main status has
+been copied across. ``IRQ_ENABLE``, ``FEC`` and ``CHAN_CFG_K`` read 0 and must be written
+again before the next commit, which would otherwise stage B = 0 and disable all channels.
+
+Re-arm after a slip
+~~~~~~~~~~~~~~~~~~~
+
+#. ``SLIP`` (``IRQ_STATUS`` bit 5) shows a ``frame_sync`` out of phase. The timer keeps
+   its phase and traffic goes on.
+#. When ``frame_sync`` is correct again, write ``CTRL`` with ``REARM`` set.
+#. The timer finishes its superframe and holds (``HOLD`` reads 1, ``line_valid`` low)
+   until the next pulse, then starts with it and ``LOCKED`` reads 1. No byte is lost.
+
+Fixed latencies
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles of ``clk``
+   * - ``frame_sync`` high in cycle f
+     - Line word of calendar entry e at the pins
+     - f + 24 + e
+   * - Valid lane at the pins
+     - First credit for it at the pins
+     - 4 or more
+   * - ``rst_n`` falling
+     - ``clientK_credit_init`` high
+     - At most 6
+   * - ``clientK_credit_init`` falling after a main reset
+     - All 80 credits returned
+     - 12 (7 a cycle)
+   * - ``frame_sync`` of the superframe m that carries a commit, in cycle f
+     - First line word of the new configuration
+     - f + 512 + 24
+
+Inside the block a request returns its word in 6 cycles (at most 9) for all four channels,
+and the commit reaches all five partitions 3 cycles after the timer (at most 4). These do
+not change with the integration.
+
+Hand-off views
+--------------
+
+Make builds the views from a clean checkout into ``build/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - ``rac_top`` with the partitions merged
+   * - LEF
+     - Abstracts of ``rac_top``, ``rac_channel`` and ``rac_sched``
+   * - Liberty
+     - Timing model of ``rac_top`` for each corner (SS 0.63 V 100 C, FF)
+   * - Netlist
+     - Verilog of ``rac_top`` and both partitions after routing
+   * - SPEF
+     - Parasitics of each level for each corner
+   * - SDC
+     - Constraints of ``rac_top`` for each mode (``func``, ``shift``)
+   * - Clock budget
+     - Insertion delay from the ``clk`` pin to flops and SRAM clock pins of each level
+
+The kit's SRAM models are typical only, so the timing of paths through the SRAMs in these
+views is an estimate. The README states whether the block is signed off.
