@@ -133,10 +133,11 @@ arrives while that count is 0 is dropped and counted in ``DROP_COUNT_K``. The ch
 count is never lower than the client's, because credits are counted when they leave and
 words when they arrive, so a client that keeps the rule never loses a word.
 
-A credit is returned for each word that leaves the row FIFO for the mapper. The first
-credit after a word is accepted can appear 4 cycles after the word's valid lane at the
-pins. Valid lanes are packed in arrival order and, within a cycle, lane 0 first. Within a
-lane, byte 0 (bits ``[7:0]``) comes first. This gives the channel's byte stream.
+A credit is returned for each word of a row once the mapper has written all of that row
+into the buffer. The first credit after a word is accepted can appear 7 cycles after the
+word's valid lane at the pins. Valid lanes are packed in arrival order and, within a
+cycle, lane 0 first. Within a lane, byte 0 (bits ``[7:0]``) comes first. This gives the
+channel's byte stream.
 
 Line word
 ---------
