@@ -588,8 +588,14 @@ for all channels.
 
 The scheduler issues at most one request a cycle to each channel. It sends ``req_sof`` to
 every channel at the start of each superframe's requests, after any request still owed
-from the previous superframe, whether or not the channel owns a quarter. A channel
-answers every request with ``ret_valid``.
+from the previous superframe, whether or not the channel owns a quarter. It sends
+``req_sof`` also before the first swap after a main reset, when no calendar is active and
+no request is issued. A channel answers every request with ``ret_valid``.
+
+A request whose word cannot reach the buffer by its line cycle is still issued in calendar
+order, so the channel's read pointer stays in step, and its word is dropped on return. The
+scheduler keeps up to 251 owed requests for each channel, and a calendar that owes more
+drops the newest, which are late in any case.
 
 Scan chains
 -----------
