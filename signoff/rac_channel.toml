@@ -1,0 +1,39 @@
+# Channel partition, four copies in rac_top
+include = "signoff/rac_channel.limits.toml"
+design = "designs/rac_channel.json"
+
+[files]
+synth = "build/synth/rac_channel/synth.v"
+def = "build/rac_channel/final.def"
+gds = "build/rac_channel/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rac_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rac_channel_shift.sdc"]
+
+# Port budgets: the client pins carry the top's budgets plus 20 ps to the
+# channel edge, every other port meets a top station with 65% of the period
+[[timing.port]]
+name = "client_*"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4406]
+output_ns = [0.0, 0.4406]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"

@@ -1,0 +1,32 @@
+# Scheduler partition
+include = "signoff/rac_sched.limits.toml"
+design = "designs/rac_sched.json"
+
+[files]
+synth = "build/synth/rac_sched/synth.v"
+def = "build/rac_sched/final.def"
+gds = "build/rac_sched/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rac_sched_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rac_sched_shift.sdc"]
+
+# Port budgets: every port meets a top station with 65% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4406]
+output_ns = [0.0, 0.4406]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
