@@ -328,10 +328,12 @@ nothing.
    * - Any access to a main-domain register
      - ``MAIN_RESET`` is 1, or the main domain enters reset during the access
 
-While ``fabric_rst_n`` is low the slave takes no transfer and drives ``ahb_hreadyout`` high
-and ``ahb_hresp`` low. In the first fabric cycles after ``fabric_rst_n`` rises, the main
-domain's status has not yet been copied across. An access in that time is held with wait
-states until the copy is valid (at most 6 fabric cycles), and then completes as above.
+While ``fabric_rst_n`` is low the slave takes no transfer. It drives ``ahb_hresp`` low from
+the first rising edge of ``fabric_clk`` after the pin falls, and ``ahb_hreadyout`` high by
+the second. The pin is synchronized inside the block, and in the first fabric cycles after it
+rises the main domain's status has not yet been copied across. An access that starts in that
+time, from the first cycle after the rise, is held with wait states until the copy is valid
+(at most 6 fabric cycles), and then completes as above.
 
 Rate change
 -----------

@@ -7,10 +7,7 @@ module rac_top
   input  logic                  clk,
   input  logic                  fabric_clk,
   input  logic                  rst_n,
-  // Clears the fabric reset synchronizer and is the bus slave's own reset
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                  fabric_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic [WORD_BITS-1:0]  client0_data,
   input  logic [LANES-1:0]      client0_valid,
   output logic [2:0]            client0_credit,
@@ -129,13 +126,9 @@ module rac_top
   logic                            swap_done;
   logic                            cal_select;
 
-  // The bus slave takes the pin as its synchronous reset, so that it takes a
-  // transfer in the cycle in which fabric_rst_n rises. AHB releases its reset
-  // synchronously to the bus clock, so the pin is timed like the other bus
-  // inputs. The rest of the fabric domain waits for the synchronizer.
   top_ahb_regs #(.READ_BITS(READ_BITS)) u_ahb_regs (
     .fabric_clk        (fabric_clk),
-    .fabric_rst_n      (fabric_rst_n),
+    .fabric_rst_n      (fabric_reset_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),

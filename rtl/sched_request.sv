@@ -326,21 +326,23 @@ module sched_request
   end
 
   // Fixed return latency and no buffer overflow. The latency is checked from
-  // RETURN_LATENCY cycles after a reset, when the history is clean.
+  // RETURN_LATENCY cycles after a reset, when the history is clean. The
+  // checks compare rst_n with !== because it is unknown until the top's reset
+  // stations have been clocked.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_return_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     !$past(rst_n, RETURN_LATENCY) || return_valid[c] == $past(req_valid[c], RETURN_LATENCY));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     $past(rst_n, RETURN_LATENCY) !== 1'b1 || return_valid[c] == $past(req_valid[c], RETURN_LATENCY));
   end
 
   // A superframe start never finds the previous stream start still waiting,
   // because the backlog stays below a superframe.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_start_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !(request_start && sof_pending[c]));
   end
 
   for (genvar i = 0; i < PLACES; i++) begin : g_overflow_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !(write[i] && word_full[i] && !used[i]));
   end
 

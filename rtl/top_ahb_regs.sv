@@ -60,6 +60,7 @@ module top_ahb_regs
 
   bus_state_t state;
   logic take;
+  logic taken;
   logic [9:0] word;
   logic aligned;
   logic word_size;
@@ -67,10 +68,12 @@ module top_ahb_regs
   logic [IRQ_BITS-1:0] irq_status;
   logic [IRQ_BITS-1:0] irq_enable;
 
-  // Address phase
+  // Address phase. These flops have no reset, so a transfer whose address
+  // phase comes while the synchronized reset is still low is not lost.
   assign take = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
 
   always_ff @(posedge fabric_clk) begin
+    taken <= take;
     if (take) begin
       word <= ahb_haddr[11:2];
       aligned <= ahb_haddr[1:0] == 2'b00;
@@ -131,14 +134,44 @@ module top_ahb_regs
   assign refused = (write && pending && (is_fec || is_chan_cfg || is_calendar))
                 || (main_access && main_in_reset);
 
-  // Kept apart from the rest because hwdata arrives late in the cycle
-  assign commit_refused = write && pending && is_ctrl && ahb_hwdata[0];
+  // Commit legality of the shadow registers. It is registered to keep the
+  // multiply off the decode path, which costs nothing because a shadow write
+  // lands at least a cycle before the next transfer is decoded.
+  logic legal;
+  logic settings_legal;
 
-  // Transfer sequence
+  always_comb begin
+    legal = shadow_fec_block != '0
+         && (shadow_fec_block & (shadow_fec_block - 9'd1)) == '0
+         && {1'b0, shadow_fec_parity} < shadow_fec_block;
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (shadow_enable[k]
+          && (shadow_n[k] > N_BITS'(MAX_WORDS)
+              || shadow_c[k] > C_BITS'(shadow_n[k]) * C_BITS'(SLOTS))) begin
+        legal = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      settings_legal <= 1'b0;
+    end else begin
+      settings_legal <= legal;
+    end
+  end
+
+  // Kept apart from the rest because hwdata arrives late in the cycle
+  assign commit_refused = write && is_ctrl && ahb_hwdata[0] && (pending || !settings_legal);
+
+  // Transfer sequence. The reset holds the slave idle but keeps a transfer
+  // taken in its last two cycles, after the pin has risen, which then waits
+  // in DECODE for the status copies. The master is idle while the pin is low,
+  // so ahb_hreadyout stays high there.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      state <= take || taken ? DECODE : IDLE;
+      ahb_hreadyout <= !(take || taken);
       ahb_hresp <= 1'b0;
     end else begin
       case (state)
