@@ -1,0 +1,3 @@
+tb/rac_tb_pkg.sv
+tb/rac_tb_client.sv
+tb/rac_tb.sv
