@@ -18,12 +18,20 @@ sdc = ["constraints/rac_sched_func.sdc"]
 name = "shift"
 sdc = ["constraints/rac_sched_shift.sdc"]
 
-# Port budgets: every port meets a top station with 65% of the period
+# Port budgets. Scan pins are timed at the shift clock only, and every other
+# port meets a top station with 65% of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.4406]
 output_ns = [0.0, 0.4406]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

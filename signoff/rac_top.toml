@@ -21,6 +21,45 @@ sdc = ["constraints/rac_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rac_top_shift.sdc"]
 
+# Port budgets beyond the locked ones: scan pins in both modes, the interrupt,
+# and the functional budgets kept in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "frame_sync"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "client*"
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = "line_*"
+modes = ["shift"]
+output_ns = [0.0, 0.305]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
