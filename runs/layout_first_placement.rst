@@ -73,7 +73,7 @@ so h = 106.8 um, which we round up to 396 rows (106.92 um).
    * - ``rac_top``
      - 879.93 x 145.26 um
      - 882.09 x 147.42 um (5.98:1)
-     - 5.8% of the area outside the partitions
+     - 5.7% of the area outside the partitions
 
 The second figure is from the next synthesis (33,430, 23,833 and 12,073 cells). It lies
 within the check's tolerance of 3 points, so the outlines stay until RTL freeze.
@@ -96,9 +96,9 @@ not put the mirrored ``u_channel2`` on the top's tracks. A mirrored copy at x = 
 M5 pins on track only if X plus its width is 24 nm modulo 48 nm, and its M3 pins only if
 the sum is 18 nm modulo 36 nm, which no X meets.
 
-The scheduler is 92.8 um wide after resizing, which leaves too few sites on its south edge
-for the line word and both far returns at two tracks apart (the first try stopped with
-"1281 pins for 1194 sites"). The far returns (``ret0``, ``ret3``) therefore enter the
+The scheduler is 92.8 um wide after resizing. Its south edge has about 2,080 pin sites at
+two tracks apart on M3 and M5, and the line word, both far returns and the other ports
+would take about 2,050 of them. The far returns (``ret0``, ``ret3``) therefore enter the
 scheduler's west and east edges from 2% to 38% of the height, coming up from the corridor
 through the plain channels, and the near returns use 40% to 98%. The channel's own return
 pins use the same 40% to 98% of its east edge, so that ``ret1`` and ``ret2`` cross their
@@ -140,8 +140,9 @@ nearest strap of its net. With straps of both nets 5.4 um apart, the two pins of
 5.4 um apart rather than 10. The flow writes their positions to ``build/rac_top/bumps.txt``
 for sign-off's power sources.
 
-We also ran the top's drop with each partition as a single load (105 mW for a channel and
-49 mW for the scheduler, the figures above) and the sources given by hand at M9.
+We also ran the top's drop with each partition as a single load and the sources given by
+hand at M9. The loads are 105 mW for a channel and 49 mW for the scheduler, from the same
+estimate on the placed partitions.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,7 @@ with the plan before the top's grid is signed off.
 Results
 -------
 
-With the netlists of the next synthesis:
+These are the figures with the netlists of the next synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -182,32 +183,37 @@ With the netlists of the next synthesis:
      - Scan enable tree
      - WNS
      - TNS
+     - Hold, ideal clocks
    * - ``rac_channel``
-     - 37,619
+     - 37,609
      - 8 of 1,404 or 1,405 flops
      - 546 buffers, 3 levels
-     - 2.7 ps
+     - 0.5 ps
      - 0 ps
+     - -7.8 ps
    * - ``rac_sched``
-     - 26,409
+     - 26,433
      - 8 of 1,065 flops
      - 546 buffers, 3 levels
-     - -2.3 ps
-     - -3.8 ps
+     - -3.6 ps
+     - -7.6 ps
+     - -7.5 ps
    * - ``rac_top``
-     - 14,614
-     - 2 of 1,887 or 1,888 on ``clk``, 2 of 185 on ``fabric_clk``
+     - 14,395
+     - 2 of 1,887 or 1,888 on ``clk``, 2 of 186 on ``fabric_clk``
      - 272 buffers, 2 levels
-     - -268.4 ps
-     - -282,934 ps
+     - -289.5 ps
+     - -420,277 ps
+     - 51.2 ps
 
 Cells placed leave out the tap cells and count the macros and partitions. All levels
-together run from the netlists to the top's placement in about 35 s on 8 threads.
+together run from the netlists to the top's placement in about 35 s on 8 threads. A
+partition's figures move by a few picoseconds from one synthesis to the next.
 
-The channel meets setup, with 2.7 ps left on a chain's last register to ``scan_out[3]``
-and about 6 ps on ``ret_data``. The scheduler misses by 2.3 ps from ``u_request.word_full``
-to ``u_xbar.line_data``, which timing repair after the clock tree should close. Hold at the
-input ports reads -7 to -8 ps with ideal clocks and is left to the hold repair.
+The channel's tightest paths are ``scan_in[7]`` to the first flop of its chain (0.5 ps)
+and ``ret_data`` to its port (7.7 ps). The scheduler misses by 3.6 ps from ``u_xbar.line_data`` to the
+line ports. Timing repair after the clock tree should close both. Hold at the input ports
+reads about -8 ps with ideal clocks and is left to the hold repair.
 
 The top's WNS comes from ``rst_n``, which the constraints bound by ``set_max_delay 677.9``
 so that it reaches only the reset synchronizers. The timed path goes on through about 20
@@ -216,27 +222,46 @@ synchronous reset of flops across the whole strip. Case analysis with ``test_mod
 does not cut it::
 
     Startpoint: rst_n (input port)
-    Endpoint: u_fill_monitor.fill_now[14]$_SDFF_PP0_
-      43.97  339.64 ^ _16451_/Y (OA222x2_ASAP7_75t_SL)
+    Endpoint: u_fill_monitor.fill_high[19]$_SDFFE_PP0P_
+      42.49  634.58 v _16493_/Y (OA222x2_ASAP7_75t_SL)
      ...
-     902.97   data arrival time
-     634.60   data required time
-    -268.37   slack (VIOLATED)
+     903.69   data arrival time
+     614.23   data required time
+    -289.46   slack (VIOLATED)
 
 This needs a change to the reset constraints or to how the multiplexer is synthesized, not
-to the placement. The ``clk`` group misses by 73.0 ps on the same net, from
-``u_reset_sync.u_main.rst_out_n`` to the synchronous reset of ``u_fill_monitor``: one
-register drives the main reset of every top flop along the 880 um strip in one cycle. A
-reset tree or a pipeline stage on the way would mend it. ``fabric_clk`` meets setup by
-248.7 ps. Paths into the partitions are not timed yet, because the top reads only their
-LEF abstracts.
+to the placement. The ``clk`` group misses by 29.5 ps from ``scan_in[40]`` to the first
+flop of its chain, because the functional mode gives the scan inputs the client budget of
+270 ps and the chain's patch lies far from the west edge. In an earlier placement the
+synchronized main reset missed by 73 ps instead, from
+``u_reset_sync.u_main.rst_out_n`` into ``u_fill_monitor``, because one register drives the
+reset of every top flop along the 880 um strip in one cycle. ``fabric_clk`` meets setup by 220.9 ps.
+Paths into the partitions are not timed yet, because the top reads only their LEF
+abstracts.
 
 The placed netlists of all three levels, with scan flops, chains and repair buffers, were
 proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out (``EQUIVALENT``
 on each). A trial global route of the placed designs, outside the flow, left one
-overflowing track in each partition and seven at the top. The top's tightest spot is 142%
-of capacity at (383, 144) um, in the 2.3 um strip north of ``u_channel1``, which is the
-only way east or west above the partitions below M8.
+overflowing track in each partition and 957 at the top, where 1.6% of the die is over
+capacity. The tightest spot is 145% at (371, 144) um, in the 2.3 um strip north of
+``u_channel1``, which is the only way east or west above the partitions below M8.
+
+We tried holding the plain channels to 25% density, so that the stations would move into
+the corridor. The stations then went far from the buses that they serve and the top got
+much worse, so we dropped it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plain channels
+     - Top WNS
+     - Global route overflow
+   * - Free (kept)
+     - -289.5 ps
+     - 957 tracks
+   * - At most 25% full
+     - -2,526.1 ps
+     - 15,023 tracks
 
 Not checked
 -----------

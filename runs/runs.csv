@@ -7,6 +7,6 @@ synth_trial,rac_sched,synthesis,1.0,n/a,n/a,n/a,n/a,4240
 synth_trial,rac_top,synthesis,1.1,n/a,n/a,n/a,n/a,1789
 layout_first_placement (plan outline),rac_channel,placement,7.3,0,n/a,n/a,n/a,6864
 layout_first_placement (plan outline),rac_sched,placement,19.6,0,n/a,n/a,n/a,5035
-layout_first_placement,rac_channel,placement,2.7,0,-7.5,1,n/a,7040
-layout_first_placement,rac_sched,placement,-2.3,-3.8,-7.4,1,n/a,5112
-layout_first_placement,rac_top,placement,-268.4,-282934,42.2,7,n/a,2297
+layout_first_placement,rac_channel,placement,0.5,0,-7.8,1,n/a,7040
+layout_first_placement,rac_sched,placement,-3.6,-7.6,-7.5,1,n/a,5116
+layout_first_placement,rac_top,placement,-289.5,-420277,51.2,957,n/a,2286

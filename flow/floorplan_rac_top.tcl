@@ -1,0 +1,52 @@
+# Top: partitions in a row above the corridor, top region on the west
+
+# Partitions from west to east, all with their south edges on the corridor
+set x $top_region_width
+set y $corridor_height
+foreach name $partition_order {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no partition $name"
+  }
+  set orientation [expr {[lsearch -exact $partition_mirrored $name] >= 0 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $channel_gap}]
+}
+set macro_halo $partition_halo
+
+# Client pins straight above the channel's own pins, so the top's wires are
+# stubs. Mirrored channels give them in falling bit order.
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set placed {}
+foreach name $partition_order {
+  if {![regexp {u_channel(\d)} $name -> channel]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match client_* $pin]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set port "client${channel}_[string range $pin 7 end]"
+    place_pin -pin_name $port -layer $layer -force_to_die_boundary \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $die_top]
+    lappend placed $port
+  }
+}
+
+# Clock in the middle of the north edge
+set middle [expr {$die_width / 2}]
+place_pin -pin_name $pins_north_clock -layer M7 -location [list $middle $die_top] -force_to_die_boundary
+lappend placed $pins_north_clock
+
+# Line word in the middle half of the south edge
+set line_ports [bus_list $pins_south_middle]
+place_edge_pins south $line_ports $layers_vertical [expr {$die_width / 4}] [expr {3 * $die_width / 4}]
+lappend placed {*}$line_ports
+
+# Everything else on the west edge beside the top region
+set west_ports [remaining_ports $placed]
+place_edge_pins west $west_ports $layers_horizontal 2.0 [expr {$die_height - 2.0}]
