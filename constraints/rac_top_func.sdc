@@ -55,12 +55,15 @@ set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan pins. Chains 0 to 41 run on clk and chains 42 and 43 on fabric_clk.
+# With scan_en at 0 a scan input reaches only the scan pin of its chain's
+# first flop, which the flop ignores, so it gets no outside delay here. The
+# path stays timed for hold, and shift mode holds it to the tester budget.
 set main_scan_in [get_ports {scan_in[*]}]
 set fabric_scan_in [get_ports {scan_in[42] scan_in[43]}]
 set main_scan_in [delete_from_list $main_scan_in $fabric_scan_in]
-set_input_delay {*}$main_outside -max 270 $main_scan_in
+set_input_delay {*}$main_outside -max 0 $main_scan_in
 set_input_delay {*}$main_outside -min 0 $main_scan_in
-set_input_delay {*}$fabric_outside -max 1000 $fabric_scan_in
+set_input_delay {*}$fabric_outside -max 0 $fabric_scan_in
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
 
 # A scan output carries the last register of its chain, which nothing

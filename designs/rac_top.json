@@ -78,7 +78,9 @@
  "model": "model/rac_model.py",
  "macros": [
   "fakeram_256x64",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "rac_channel",
+  "rac_sched"
  ],
  "platform": "asap7",
  "flow": {

@@ -460,6 +460,32 @@ area at about 0.13 um2 per cell, a figure that the first synthesis will replace.
      -
      -
 
+The first synthesis came out far below the estimates: 33,430 cells per channel, 23,833 in
+the scheduler and 11,901 at the top, 169,454 in all at P = 40. The outlines that the flow
+now uses are derived from the placed cell area (scan flops, scan enable tree and design
+repair included) at the target utilization, with both partitions of one height and the
+strip at 6:1. The derivation is in the run record "First placement of every level".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Placed cell area
+     - Outline
+     - Placed utilization
+   * - ``rac_channel``
+     - 6,864 um2
+     - 178.5 x 109.1 um
+     - 59.5%
+   * - ``rac_sched``
+     - 5,035 um2
+     - 92.8 x 109.1 um
+     - 56.9%
+   * - Strip
+     -
+     - 882.1 x 147.4 um (5.98:1), corridor 36.1 um, plain channels 11.8 to 12.0 um
+     -
+
 In each channel the ten SRAMs form a block of about 112 x 88 um on the return-port side,
 in two rows of mirrored pairs (three pairs, then two). A pair holds slice k of both banks,
 with the pin edges (M4, on the west side of the macro) facing each other across an alley
@@ -705,7 +731,7 @@ each run covers are listed in the Eufaula-RAC design review.
 Status
 ------
 
-The outline is not frozen. The cell counts and the 0.13 um2 per cell above are estimates,
-and the outlines will be derived again from the utilization measured after the first
-synthesis. RTL freeze is declared later, and the outline is fixed then. Nothing in this
-plan has yet been checked by a synthesis, placement, timing or simulation run.
+The outline is not frozen. The outlines above were derived from the first placement and
+will be derived again from the utilization measured at RTL freeze, when the outline is
+fixed. The estimates of 0.13 um2 per cell and of the cell counts in the plan's first tables
+were replaced by the first synthesis.

@@ -50,3 +50,25 @@ lappend placed {*}$line_ports
 # Everything else on the west edge beside the top region
 set west_ports [remaining_ports $placed]
 place_edge_pins west $west_ports $layers_horizontal 2.0 [expr {$die_height - 2.0}]
+
+# Reset synchronizers beside their pins. The placer would pull them towards
+# the middle of their fanout, which leaves the pin's bounded path to their
+# asynchronous clears too long, so they are held in a region of the top
+# region around the reset pins.
+set reset_pins {}
+foreach name {rst_n fabric_rst_n} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend reset_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set reset_region [odb::dbRegion_create $block reset_synchronizers]
+$reset_region setRegionType INCLUSIVE
+set reset_margin [ord::microns_to_dbu 8.0]
+odb::dbBox_create $reset_region [ord::microns_to_dbu $core_margin] \
+  [expr {max([ord::microns_to_dbu $core_margin], [tcl::mathfunc::min {*}$reset_pins] - $reset_margin)}] \
+  [ord::microns_to_dbu [expr {$top_region_width - $partition_halo}]] \
+  [expr {[tcl::mathfunc::max {*}$reset_pins] + $reset_margin}]
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]]} {
+    $reset_region addInst $inst
+  }
+}

@@ -92,8 +92,10 @@ layout-check-fails: $(LAYOUT_BUILD)/rac_channel/placed.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_layout.py --selftest --level rac_channel \
 	  --build $(LAYOUT_BUILD) --def $(LAYOUT_BUILD)/rac_channel/placed.def
 
+# The top is drawn 3600 pixels wide, since the viewer leaves out cells that
+# come out smaller than about a pixel
 layout-pictures: $(LAYOUT_BUILD)/rac_top/placed.def $(LAYOUT_BUILD)/rac_channel/placed.def
 	$(foreach level,rac_top rac_channel,QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(level) \
 	  BUILD_DIR=$(LAYOUT_BUILD)/$(level) PICTURE=$(LAYOUT_BUILD)/$(level)/placed.png \
-	  PICTURE_WIDTH=$(if $(filter rac_top,$(level)),1800,900) \
+	  PICTURE_WIDTH=$(if $(filter rac_top,$(level)),3600,900) \
 	  $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$(level)/picture.log 2>&1 &&) true

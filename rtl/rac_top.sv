@@ -64,7 +64,6 @@ module rac_top
     .fabric_clk          (fabric_clk),
     .rst_n               (rst_n),
     .fabric_rst_n        (fabric_rst_n),
-    .test_mode           (test_mode),
     .main_reset_n        (main_reset_n),
     .fabric_reset_n      (fabric_reset_n),
     .main_reset_fabric_n (main_reset_fabric_n)
@@ -570,9 +569,14 @@ module rac_top
   assign port_sf_start = {sched_sf_start, chan_sf_start};
   assign port_commit = {sched_commit, chan_commit};
 
-  assert property (@(posedge clk) disable iff (!main_reset_n)
+  // The checks wait for eight cycles of reset, because the state before the first reset is random
+  logic [3:0] reset_cycles = '0;
+  always @(posedge clk)
+    if (!reset_cycles[3]) reset_cycles <= main_reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
+  assert property (@(posedge clk) disable iff (!main_reset_n || !reset_cycles[3])
     port_sf_start == {(CHANNELS + 1){$past(timer_sf_start, 2)}});
-  assert property (@(posedge clk) disable iff (!main_reset_n)
+  assert property (@(posedge clk) disable iff (!main_reset_n || !reset_cycles[3])
     port_commit == {(CHANNELS + 1){$past(timer_commit, 2)}});
 
 endmodule

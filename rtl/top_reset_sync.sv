@@ -4,7 +4,6 @@ module top_reset_sync (
   input  logic fabric_clk,
   input  logic rst_n,
   input  logic fabric_rst_n,
-  input  logic test_mode,
   output logic main_reset_n,
   output logic fabric_reset_n,
   output logic main_reset_fabric_n
@@ -35,9 +34,13 @@ module top_reset_sync (
     .rst_out_n (main_seen_n)
   );
 
-  // Test mode hands the resets to the pins
-  assign main_reset_n = test_mode ? rst_n : main_sync_n;
-  assign fabric_reset_n = test_mode ? fabric_rst_n : fabric_sync_n;
-  assign main_reset_fabric_n = test_mode ? rst_n : main_seen_n;
+  // The resets come only from the synchronizers, in test mode too. A bypass
+  // by test_mode would leave a path from the pin to every flop in functional
+  // mode, since the timer cannot cut it by case analysis once synthesis has
+  // merged the multiplexer into the reset logic. In shift mode the tester holds
+  // both pins high, so the synchronizers release within two cycles.
+  assign main_reset_n = main_sync_n;
+  assign fabric_reset_n = fabric_sync_n;
+  assign main_reset_fabric_n = main_seen_n;
 
 endmodule

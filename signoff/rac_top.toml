@@ -13,6 +13,16 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Hardened partitions: abstracts of their placed databases for now, with
+# GDS and timing views to follow from their routed databases
+[[macro]]
+name = "rac_channel"
+lef = "build/rac_channel/rac_channel.lef"
+
+[[macro]]
+name = "rac_sched"
+lef = "build/rac_sched/rac_sched.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rac_top_func.sdc"]
@@ -21,12 +31,13 @@ sdc = ["constraints/rac_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rac_top_shift.sdc"]
 
-# Port budgets beyond the locked ones: scan pins in both modes, the interrupt,
-# and the functional budgets kept in shift mode
+# Port budgets beyond the locked ones: scan pins in both modes (no outside
+# delay in the functional mode, where scan_en is 0), the interrupt, and the
+# functional budgets kept in shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.270]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_*"
