@@ -7,6 +7,9 @@ PNR := laypnr
 PNR_FLAGS := -threads $(TOOL_THREADS)
 SIM := poppy
 SIM_FLAGS := --threads $(TOOL_THREADS)
+
+# Self-checking testbench in four states from a file list: list, top. No cell delays.
+sim_bench = $(SIM) sim $(SIM_FLAGS) -nospecify --top $(2) -f $(1)
 EQUIV := eqcheck
 EQUIV_JOB := tools/eqcheck.yaml
 EQUIV_FLAGS := --threads $(TOOL_THREADS)
