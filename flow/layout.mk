@@ -99,3 +99,6 @@ layout-pictures: $(LAYOUT_BUILD)/rac_top/placed.def $(LAYOUT_BUILD)/rac_channel/
 	  BUILD_DIR=$(LAYOUT_BUILD)/$(level) PICTURE=$(LAYOUT_BUILD)/$(level)/placed.png \
 	  PICTURE_WIDTH=$(if $(filter rac_top,$(level)),3600,900) \
 	  $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$(level)/picture.log 2>&1 &&) true
+
+# The equivalence check takes the last netlist of the flow, the placed one
+$(foreach level,$(LAYOUT_LEVELS),$(eval NETLIST_$(level) ?= $(LAYOUT_BUILD)/$(level)/placed.v))
