@@ -123,11 +123,17 @@ module chan_buffer
     end
   end
 
+  // The checks wait for eight cycles of reset, because the state before the first
+  // reset is random, and so are the reset stations that lead here
+  logic [3:0] reset_cycles = '0;
+  always @(posedge clk)
+    if (!reset_cycles[3]) reset_cycles <= reset === 1'b1 ? reset_cycles + 4'd1 : 4'd0;
+
   // One SRAM access a cycle, and a return exactly two cycles after each request
   for (genvar b = 0; b < BANKS; b++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sram_read[b] && sram_write[b]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) !(sram_read[b] && sram_write[b]));
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ret_valid == $past(req_valid, 2));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) ret_valid == $past(req_valid, 2));
 
 endmodule

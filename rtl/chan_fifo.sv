@@ -96,9 +96,15 @@ module chan_fifo
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !push || fill != ROW_COUNT_BITS'(FIFO_ROWS));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !advance || rows_ready != '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !retire || fill != '0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) rows_ready <= fill);
+  // The checks wait for eight cycles of reset, because the state before the first
+  // reset is random, and so are the reset stations that lead here
+  logic [3:0] reset_cycles = '0;
+  always @(posedge clk)
+    if (!reset_cycles[3]) reset_cycles <= reset === 1'b1 ? reset_cycles + 4'd1 : 4'd0;
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) !push || fill != ROW_COUNT_BITS'(FIFO_ROWS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) !advance || rows_ready != '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) !retire || fill != '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) rows_ready <= fill);
 
 endmodule

@@ -120,9 +120,15 @@ module chan_ingress
     end
   end
 
+  // The checks wait for eight cycles of reset, because the state before the first
+  // reset is random, and so are the reset stations that lead here
+  logic [3:0] reset_cycles = '0;
+  always @(posedge clk)
+    if (!reset_cycles[3]) reset_cycles <= reset === 1'b1 ? reset_cycles + 4'd1 : 4'd0;
+
   // Every free credit of the pool is with the client, on its way, or owed
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3])
     client_credit_init || client_count + owed + CREDIT_BITS'(client_credit) == free);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) free <= CREDIT_BITS'(CREDITS));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) free <= CREDIT_BITS'(CREDITS));
 
 endmodule

@@ -220,6 +220,12 @@ module chan_mapper
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !write_accept || write_valid);
+  // The checks wait for eight cycles of reset, because the state before the first
+  // reset is random, and so are the reset stations that lead here
+  logic [3:0] reset_cycles = '0;
+  always @(posedge clk)
+    if (!reset_cycles[3]) reset_cycles <= reset === 1'b1 ? reset_cycles + 4'd1 : 4'd0;
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) !write_accept || write_valid);
 
 endmodule

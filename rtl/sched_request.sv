@@ -325,24 +325,30 @@ module sched_request
     assign buffer_word[i] = word;
   end
 
+  // The checks wait for eight cycles of reset, because the state before the first
+  // reset is random, and so are the reset stations that lead here
+  logic [3:0] reset_cycles = '0;
+  always @(posedge clk)
+    if (!reset_cycles[3]) reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
+
   // Fixed return latency and no buffer overflow. The latency is checked from
   // RETURN_LATENCY cycles after a reset, when the history is clean. The
   // checks compare rst_n with !== because it is unknown until the top's reset
   // stations have been clocked.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_return_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3])
                      $past(rst_n, RETURN_LATENCY) !== 1'b1 || return_valid[c] == $past(req_valid[c], RETURN_LATENCY));
   end
 
   // A superframe start never finds the previous stream start still waiting,
   // because the backlog stays below a superframe.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_start_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3])
                      !(request_start && sof_pending[c]));
   end
 
   for (genvar i = 0; i < PLACES; i++) begin : g_overflow_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3])
                      !(write[i] && word_full[i] && !used[i]));
   end
 

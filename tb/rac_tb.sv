@@ -296,6 +296,26 @@ module rac_tb;
     return id;
   endfunction
 
+  // Every channel owns all four quarters of 60 entries in a row, channels 0, 2, 3 and 1 in
+  // turn. Its requests fall behind by three words an entry, so nearly every word is late, and
+  // channels 3 and 1 still owe over 100 requests when the next superframe starts.
+  function automatic int do_build_bursts(string name, int c);
+    int id;
+    int run_entries;
+    int order [CHANNELS];
+    id = new_config(name);
+    run_entries = MAX_WORDS / QUARTERS;
+    order = '{0, 2, 3, 1};
+    cfg_fec[id] = {16'd0, 7'd0, 9'(SF_CYCLES)};
+    for (int k = 0; k < CHANNELS; k++) cfg_chan[id][k] = {1'b1, 1'b0, 14'(c), 8'd0, 8'(MAX_WORDS)};
+    for (int e = 0; e < SF_CYCLES; e++) begin
+      if (e < CHANNELS * run_entries) cfg_cal[id][e] = {QUARTERS{8'(order[e / run_entries])}};
+      else cfg_cal[id][e] = 32'hFFFF_FFFF;
+    end
+    analyse_config(id);
+    return id;
+  endfunction
+
   // Superframe timeline, as the timer must follow it
   longint sync_next;
   int sync_period;
@@ -352,6 +372,7 @@ module rac_tb;
   int log_counter [$];
   longint log_early [$];
   longint log_late [$];
+  int counter_events [COUNTERS];
   longint irq_first_early [6];
   longint irq_first_late [6];
   int injected_seen [CHANNELS];
@@ -389,6 +410,7 @@ module rac_tb;
     int irq_bit;
     if (counter >= 4 && counter < 8) underrun_words++;
     if (counter >= 8 && counter < 12) late_words++;
+    counter_events[counter]++;
     log_counter.push_back(counter);
     log_early.push_back(early);
     log_late.push_back(late);
@@ -440,6 +462,7 @@ module rac_tb;
     log_counter.delete();
     log_early.delete();
     log_late.delete();
+    for (int i = 0; i < COUNTERS; i++) counter_events[i] = 0;
   endfunction
 
   // A case's CRCs hold after a main reset, or after the case that it follows for that case's whole length
@@ -1209,6 +1232,7 @@ module rac_tb;
   localparam int SERVICE_COUNTERS = 7;
   localparam int SERVICE_IRQ = 8;
   localparam int SERVICE_MAIN_RESET = 9;
+  localparam int SERVICE_BURSTS = 10;
 
   int service_requests;
   int service_served;
@@ -1240,6 +1264,7 @@ module rac_tb;
       case (service_command)
         SERVICE_LOAD: service_result = do_load_case(service_text);
         SERVICE_BUILD: service_result = do_build_config(service_text, service_first, service_last, build_c, build_n, build_enable);
+        SERVICE_BURSTS: service_result = do_build_bursts(service_text, service_first);
         SERVICE_PROGRAM: do_program_config(service_id, service_first, service_last);
         SERVICE_COMMIT: do_commit(service_id, service_first);
         SERVICE_WAIT_SWAP: do_wait_swap(service_id);
@@ -1269,6 +1294,11 @@ module rac_tb;
     build_n = n;
     build_enable = enable;
     service(SERVICE_BUILD, 0, block, parity, name);
+    id = service_result;
+  endtask
+
+  task automatic build_bursts(input string name, input int c, output int id);
+    service(SERVICE_BURSTS, 0, c, 0, name);
     id = service_result;
   endtask
 
@@ -1421,6 +1451,8 @@ module rac_tb;
   task automatic run_calendar();
     string names [3];
     int id;
+    longint start;
+    bit saturated;
     names = '{"rule_burst", "n_mismatch", "unknown_owner"};
     for (int i = 0; i < 3; i++) begin
       load_case(names[i], id);
@@ -1433,6 +1465,28 @@ module rac_tb;
           fail($sformatf("%s: no N mismatch of channel %0d was counted", names[i], k));
       if (cfg_rule[id] && events_logged(16) == 0) fail($sformatf("%s broke the rule but no superframe was counted", names[i]));
     end
+
+    // Late counters up to saturation. A channel counts at most one late word a cycle, so
+    // 65,535 take about 280 superframes. The margin covers words still queued for a counter.
+    build_bursts("bursts", rate_slots(200), id);
+    main_reset_pulse(20);
+    bring_up(id);
+    start = cycle;
+    saturated = 0;
+    while (!saturated) begin
+      @(negedge clk);
+      saturated = 1;
+      for (int k = 0; k < CHANNELS; k++)
+        if (counter_events[8 + k] < 65535 + 512) saturated = 0;
+      if (cycle - start > 320 * SF_CYCLES) begin
+        fail($sformatf("late words of the bursts: %0d %0d %0d %0d after 320 superframes, too few to saturate",
+                       counter_events[8], counter_events[9], counter_events[10], counter_events[11]));
+        break;
+      end
+    end
+    note($sformatf("late words %0d %0d %0d %0d over %0d cycles", counter_events[8], counter_events[9],
+                   counter_events[10], counter_events[11], cycle - start));
+    check_counters("after the late counters saturated");
   endtask
 
   task automatic run_swap();
@@ -1569,13 +1623,17 @@ module rac_tb;
     wait_line_runs(id, 1);
     reg_write(ADDR_IRQ_ENABLE, 32'h3F);
     check_irq("before the stall");
+    check_fill(0, fill);
     check_fill(1, fill);
 
-    // Client 1 stalls past its write window
+    // Clients 0 and 1 stall past their write windows
     wait_phase(60, 80);
+    client_stall[0] = 1;
     client_stall[1] = 1;
     wait_cycles(400);
+    check_drained(0);
     check_drained(1);
+    client_stall[0] = 0;
     client_stall[1] = 0;
 
     // Client 2 sends lanes without credit while its FIFO is full
@@ -1590,10 +1648,13 @@ module rac_tb;
     if (fill[12:8] > 5'd15 || fill[20:16] < 5'd15)
       fail($sformatf("FILL_2 reads 0x%08x after two superframes of a full FIFO that the mapper empties in part", fill));
     wait_line_runs(id, superframe_run[line_superframe] + 2);
-    check_fill(1, fill);
-    if (fill[12:8] > 5'd1) fail($sformatf("FILL_1 reads 0x%08x after the stall, expected a lowest fill of 0 or 1", fill));
+    for (int k = 0; k < 2; k++) begin
+      check_fill(k, fill);
+      if (fill[12:8] > 5'd1) fail($sformatf("FILL_%0d reads 0x%08x after the stall, expected a lowest fill of 0 or 1", k, fill));
+    end
     check_counters("after the stall");
-    if (events_logged(4 + 1) == 0) fail("the stall of client 1 made no underrun word");
+    for (int k = 0; k < 2; k++)
+      if (events_logged(4 + k) == 0) fail($sformatf("the stall of client %0d made no underrun word", k));
     check_irq("after the stall");
     reg_write(ADDR_IRQ_STATUS, 32'h3);
     clear_irq_tracking(6'h3);
@@ -1806,6 +1867,12 @@ module rac_tb;
     reg_expect(ADDR_CHAN_CFG + 12'd12, 32'h0, 32'hFFFF_FFFF, "after the fabric reset");
     check_counters("after the fabric reset");
     check_irq("after the fabric reset");
+
+    // A drop counter up to saturation, five lanes a cycle into a disabled channel
+    client_quiet_lanes[0] = 65535 + 5;
+    while (client_injected[0] < 65535 + 5) @(negedge clk);
+    wait_cycles(40);
+    check_counters("after 65,540 dropped lanes");
   endtask
 
   // Watchdog
@@ -1857,6 +1924,7 @@ module rac_tb;
     ahb_done_cycle = 0;
     ahb_last_waits = 0;
     for (int i = 0; i < CONFIGS; i++) activation_start[i] = 0;
+    for (int i = 0; i < COUNTERS; i++) counter_events[i] = 0;
     for (int b = 0; b < 6; b++) begin
       irq_first_early[b] = -1;
       irq_first_late[b] = -1;
