@@ -8,13 +8,29 @@ plan, covering area and pin counts against the floorplan, timing budgets, the cl
 power plans and the design's hazards. Each finding has been fixed in the plan or the
 Eufaula-RAC interface unless the table gives a reason.
 
-Runs of the top-level testbench are named by their plusargs (``+test=NAME``). The bench is
-being written, and no run of it or of the flow has been made yet, so all entries below are
-still open.
+Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
+runs pass at commit 956075d, with ``bash tb/run.sh`` and with the sign-off command's bench
+check. The RTL's assertions are compiled into every run. In ``chan_buffer`` each return
+follows its request by two cycles and no SRAM is read and written in one cycle. In
+``sched_request`` each return comes 6 cycles after its request and no return buffer
+overflows. In ``rac_top``, ``commit`` and ``sf_start`` reach all five partitions in the
+same cycle. The sign-off coverage check passed on the RTL of commit 41e8ace, with 98.6% of
+lines and 96.7% of branches. At commit 956075d its mutant check caught 30 of 30 mutants,
+and 19 of 20 in control logic. The survivor changes ``ahb_hrdata`` only in an ERROR
+response, where AHB-Lite leaves the data undefined.
+
+Every level has been synthesized and placed on the planned floorplan, and the placed
+netlists were proved equivalent to the RTL at commit aed930c (``make equiv-LEVEL``). The
+floorplan and scan check (``make layout-check``), the scan shift simulation of all 44
+chains (``make scan-shift``) and the four-state reset simulation (``make four-state``)
+passed at commit 6007896, and each was seen to fail on a bad input. There is no clock
+tree, routing or flat timing yet, and the skew and clock-budget script is not written, so
+the findings that depend on them are still open. Problems that the runs found by
+themselves are described in the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 7 30 24
+   :widths: 5 30 7 28 30
 
    * - ID
      - Failing case
@@ -29,8 +45,11 @@ still open.
      - A channel may own up to four quarters of an entry. Requests go out in calendar
        order, one per cycle, into a four-word buffer per channel, and a calendar must give
        a channel at most k + 3 quarters in any k consecutive entries.
-     - ``+test=one_400g`` (1 x 400G on 400G and 2 x 400G on 800G), ``+test=bad_calendar``
-       (late words from a calendar that breaks the rule). Bench being written, not run.
+     - ``+test=lines`` runs one 400G client on a 400G line, mostly with all four quarters
+       of an entry, and then two clients on an 800G line. Both match their case CRCs, so
+       no word is late. ``+test=calendar`` runs ``rule_burst``, which breaks the rule, and
+       counts the breach and the 3 late words of each superframe that the model predicts.
+       Passes.
    * - R2
      - A main reset while client 1 holds no credit and client 2 holds all 80. Granting
        nothing after the reset leaves client 1 waiting for good. Granting 80 lets client 2
@@ -39,8 +58,11 @@ still open.
      - ``clientK_credit_init`` is high during the reset and while a channel is disabled.
        The client clears its count, and the channel returns the whole pool when the signal
        falls.
-     - ``+test=main_reset`` (mid-traffic, with a lane in the first cycle after the reset).
-       Bench being written, not run.
+     - ``+test=mainreset`` resets the main domain in mid-traffic and sends 2 and 5 lanes
+       in the first cycle after it, which are dropped and counted. In every run the bench
+       expects ``clientK_credit_init`` high within 6 cycles of the reset, and the client
+       model fails if it ever holds more than 80 credits or gets back less than the free
+       part of the pool. Passes.
    * - R3
      - The mapper has written k of N words of a bank when reading of that bank starts.
        Words k to N-1 are returned from the bank's contents of two superframes earlier as
@@ -49,8 +71,10 @@ still open.
      - Each bank counts the words written for its superframe. A read at or past the count
        returns stuff, is counted as an underrun, and the channel resynchronizes at the
        next superframe.
-     - ``+test=stall`` (a client that stalls past the window, no byte repeated). Bench
-       being written, not run.
+     - ``+test=stall`` stalls clients 0 and 1 past their write windows. The missing words
+       go out as stuff and are counted, and the bench follows every byte of each stream,
+       so a repeated or lost byte fails the run. ``n_mismatch`` in ``+test=calendar`` also
+       reads past the written words of channel 2. Passes.
    * - R4
      - Commit A is requested, and the shadow N and calendar entries of the next change B
        are written before A lands, so A goes live with part of B. A fabric reset before
@@ -59,49 +83,60 @@ still open.
      - A pending bit from the commit to the swap refuses shadow writes. The main domain
        copies the shadow registers into its staging registers inside the commit's
        handshake.
-     - ``+test=rate_change`` (writes while pending are refused), ``+test=fabric_reset``
-       (reset between commit and swap). Bench being written, not run.
+     - ``+test=ratechange`` writes ``FEC``, ``CHAN_CFG_2``, two calendar entries and a
+       second commit while a commit is pending. Each gets ERROR and changes nothing.
+       ``+test=fabricreset`` resets the fabric domain between the commit and the swap, and
+       the swap still activates the staged settings although the shadow registers read 0.
+       Both runs match the new configuration's case CRCs. Passes.
    * - R5
      - After an even number of commits, a main reset clears the calendar select, and the
        recovery commit swaps in an older calendar than the one that was written for it.
      - High
      - A commit is refused until all 256 shadow entries were written since the last swap
        or main reset (``CAL_COMPLETE``).
-     - ``+test=recommit`` (two commits, a main reset, a commit without a full rewrite is
-       refused and one with it is accepted). Bench being written, not run.
+     - ``+test=mainreset`` makes two commits, writes a whole calendar and resets the main
+       domain. A commit is then refused, and again with 255 entries rewritten, and is
+       accepted after the last entry. The new calendar matches its case CRCs. Passes.
    * - R6
      - ``frame_sync`` moves 100 cycles early and the timer is re-armed. Restarting at the
        pulse cuts superframe n short and loses the words of the other 156 cycles.
      - High
      - After a re-arm the timer finishes its superframe and holds at the boundary until
        the pulse, with no requests and ``line_valid`` low.
-     - ``+test=sync_slip`` (pulse early and late, re-arm, no byte lost). Bench being
-       written, not run.
+     - ``+test=slip`` moves ``frame_sync`` 100 cycles early, re-arms and commits during
+       the hold, then moves it 60 cycles late and re-arms again. The bench expects
+       ``line_valid`` low in each hold and follows every byte. Passes.
    * - R7
      - A corridor 24 um tall must carry about 857 east-west nets at x = 400 um, against
        about 815 free M4 and M6 tracks, before any detour.
      - High
      - Corridor about 36 um tall (about 1,220 free tracks, 70% use) and partitions 117 um
        tall.
-     - Global route of the top with the corridor's congestion map, no overflow. Flow being
-       written, not run.
+     - Global route of the top with the corridor's congestion map, no overflow. The top is
+       placed with a 36.1 um corridor and partitions 109.1 um tall (commit aed930c). A
+       trial global route outside the flow left 957 overflowing tracks, with the worst
+       spot (145%) in the 2.3 um strip north of ``u_channel1``, not in the corridor. The
+       flow has no global route yet, and the corridor's map was not studied. Open.
    * - R8
      - The pin of ``line_data[0]`` is about 185 um from the scheduler. Of the 352.9 ps
        that the output delay leaves, the partition keeps 237.3 ps, and 116 ps remain for a
        wire that needs 124 to 153 ps when repeated.
      - High
      - The line word is registered again in a top station beside its pins.
-     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. Flow
-       being written, not run.
+     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. Not run,
+       because there is no clock tree or routing yet and the top reads the partitions as
+       abstracts without timing.
    * - R9
      - Ten SRAMs in one row take 167.2 um of a 173 um channel and leave about 1 um per pin
        alley, where the SRAM input buffers need at least 4 um.
      - High
      - Two rows of mirrored pairs (about 112 x 88 um) with alleys of at least 4 um, each
        pair holding one slice of both banks.
-     - Channel placement and global route, no overflow at the alleys (flow being written),
-       and the floorplan check of macro orientation and keep-outs (script not written).
-       Not run.
+     - The SRAM block is placed as 115.3 x 88 um with 5 um alleys (commit aed930c). The
+       floorplan and scan check holds the facing pairs, alleys of at least 4 um and 1 um
+       keep-outs, and it passes on the placed channel. Routing is open, because the flow
+       has no global route yet and a trial global route left 1 overflowing track in the
+       channel.
    * - R10
      - SRAM clocks budgeted 40 ps early put a flop at 320 ps and an SRAM at 240 ps within
        the tolerances, 80 ps apart and over the 60 ps skew limit. At FF the offset falls
@@ -109,15 +144,17 @@ still open.
      - High
      - SRAM clock pins are on the flop figure, and the SRAM input hold is met with hold
        buffers (about 90 um2 per channel).
-     - The skew and clock-budget script on each partition (not written), and hold at FF in
-       sign-off. Not run.
+     - The skew and clock-budget script on each partition, and hold at FF in sign-off. Not
+       run, because the script is not written and there is no clock tree yet.
    * - R11
      - The channel outline of 173 x 127 um gave 7,800 / (21,971 - 7,022) = 52%
        utilization, not 58%.
      - Low
      - Outlines of 175 x 117 um (channel) and 135 x 117 um (scheduler), to be derived
-       again from the first synthesis.
-     - The utilization script on each partition. Script not written, not run.
+       again from the first synthesis. The first placement gave 178.5 x 109.1 um and
+       92.8 x 109.1 um.
+     - The floorplan and scan check holds utilization to 58% and 56% within 3 points. It
+       passes with 59.5% in the channel and 56.9% in the scheduler (commit aed930c).
    * - S1
      - A reset of one domain while a commit is pending. (a) A main reset clears the staged
        commit, the swap never comes, and a pending bit kept in the fabric domain refuses
@@ -128,8 +165,11 @@ still open.
      - The pending state lives in the main domain and is cleared only by the swap or a
        main reset. After a fabric reset the fabric side holds accesses with wait states
        until its copy of the main status is valid.
-     - ``+test=main_reset`` and ``+test=fabric_reset``, each with the reset during a
-       pending commit. Bench being written, not run.
+     - Case (b) is in ``+test=fabricreset``. After a fabric reset between the commit and
+       the swap, ``COMMIT_PENDING`` still reads 1, shadow writes get ERROR and the staged
+       configuration lands. The first access after a fabric reset waits 5 cycles, within
+       the limit of 6. Passes. Case (a) is in no run, because ``+test=mainreset`` resets
+       the main domain after the swap. Open.
    * - S2
      - Two legal calendars with G = 1 (entry 255 is parity). The old one gives channel 0
        all four quarters of entry 254 and none of entries 0 to 2, and the new one all four
@@ -139,9 +179,11 @@ still open.
      - High
      - Second part of the calendar rule. For any k the last k entries give each channel at
        most k quarters, so any legal calendar can follow any other.
-     - ``+test=rate_change`` (swap between the two calendars, no late word) and
-       ``+test=bad_calendar`` (a calendar that breaks only the second part is counted).
-       Bench being written, not run.
+     - ``+test=swap`` runs the two calendars of the case. ``swap_a`` breaks only the
+       second part and is counted in ``CAL_RULE_COUNT`` in each superframe, and the swap
+       to ``swap_b`` gives exactly the 2 late words of channel 0 that the model predicts.
+       The swaps between legal calendars in ``+test=ratechange`` and ``+test=window``
+       match their case CRCs with no late word. Passes.
    * - S3
      - The write window opened at the channel's first request is too late for a rate
        change. The old calendar gives channel 0 one quarter in each of entries 200 to 239,
@@ -150,8 +192,10 @@ still open.
      - High
      - The window opens on ``req_sof``, which the scheduler sends to each channel in each
        superframe.
-     - ``+test=rate_change`` (the two calendars of the case) and ``+test=disable_enable``
-       (a channel that owns nothing in m+1). Bench being written, not run.
+     - ``+test=window`` runs the two calendars of the case, and ``window_b`` matches its
+       case CRCs from its first superframe. In ``+test=ratechange`` channels 2 and 3 own
+       nothing in the superframe before they are enabled again. That run does not fail on
+       an underrun, but none came after the enable at commit 956075d. Passes.
    * - S4
      - A change from 1.6T to 800G disables channel 2 with 10 rows (50 words) in its FIFO.
        On re-enable the channel returns 80 credits. If the words are kept, the client can
@@ -159,7 +203,10 @@ still open.
      - High
      - A disabled channel keeps its FIFO and packer contents, accepts the lanes in flight
        and returns 80 credits less the words held when it is enabled again.
-     - ``+test=disable_enable``. Bench being written, not run.
+     - ``+test=ratechange`` disables channels 2 and 3 with full FIFOs (80 words each),
+       checks ``FILL_K`` against the words that the client counts as held, and enables
+       them again. The client never holds more than 80 credits and gets back at least 80
+       less the words held, and the held words reach the line in order. Passes.
    * - S5
      - In an underrun the mapper has written 200 of 217 words when ``req_sof`` comes. The
        read of address 0 and the mapper's write of word 200 meet on one single-port bank.
@@ -167,19 +214,25 @@ still open.
      - ``req_sof`` closes the window of the bank that it starts to read. The written count
        freezes, no later write reaches that bank, and the unwritten bytes stay in order
        for the next bank.
-     - ``+test=stall`` (underrun with the mapper still writing at ``req_sof``). Bench
-       being written, not run.
+     - ``+test=stall`` stalls clients 0 and 1 past their windows, so the mapper is still
+       writing when ``req_sof`` comes. The underruns are counted, the later bytes follow
+       in order, and the ``chan_buffer`` assertion that no SRAM is read and written in one
+       cycle holds. Passes.
    * - A1
      - A fabric reset clears ``FEC`` and ``CHAN_CFG_K`` but not the record of written
        calendar entries, which is in the main domain. A commit made afterwards is accepted
        and stages B = 0 with all channels disabled. B = 0 is outside its range, and the
        interface gives no outcome for an illegal B, G, N or C.
      - Medium
-     - Software writes ``FEC`` and all four ``CHAN_CFG_K`` again after a fabric reset,
-       before the next commit (Eufaula-RAC integration notes). The outcome of an illegal
-       value is still open in the Eufaula-RAC interface.
-     - ``+test=fabric_reset`` does not yet include a commit after the reset, and no run
-       covers illegal values. Not written.
+     - A commit gets ERROR while the shadow registers hold an illegal setting, B = 0
+       included (Eufaula-RAC interface, section Accesses that give ERROR), so a commit
+       straight after a fabric reset is refused. Software must still write ``FEC`` and all
+       four ``CHAN_CFG_K`` again, because zeros in ``CHAN_CFG_K`` are a legal setting that
+       disables every channel.
+     - No run of the testbench commits an illegal setting, and ``+test=fabricreset``
+       writes every register again before its commit. A unit test of ``top_ahb_regs`` over
+       every B, the N and C limits and random settings passes at commit 956075d (866
+       commits refused, 255 accepted), but it is not yet in the repository. Open.
    * - A2
      - At 400G a channel needs 4.24 words per cycle, and 80 credits sustain that only over
        a credit loop of at most 80 / 4.24 = 18.9 cycles. The channel takes 4 of them, so a
@@ -188,8 +241,8 @@ still open.
      - Medium
      - None in the design, because the pool is set by the 16-row FIFO. The limit is given
        to the client side in the Eufaula-RAC integration notes.
-     - ``+test=workload`` if its client model uses a 14-cycle turn-around, to be confirmed
-       when the bench is merged. Bench being written, not run.
+     - ``+test=workload`` reaches 1,600.2 Gb/s at commit 956075d, but its client spends a
+       credit in the cycle after it arrives, so a 14-cycle turn-around is not tried. Open.
    * - A3
      - The ``clk`` pin lies above ``u_sched``, where the top cannot place a buffer. The
        first 117 um of the trunk is one M7 wire across the scheduler (about 1.5 kohm and
@@ -197,7 +250,8 @@ still open.
      - Low
      - None needed. The scheduler routes only to M6, and the first trunk buffer is placed
        in the corridor below the pin. The 17 fF is stated as part of the pin load.
-     - The skew and clock-budget script on the top. Script not written, not run.
+     - The skew and clock-budget script on the top. Not run, because the script is not
+       written and the top has no clock tree yet.
    * - A4
      - The kit's SRAM timing models are typical only (0.7 V, 25 C, a flat 50 ps hold).
        Setup at SS and hold at FF into and out of the 42 SRAMs are therefore estimates,
@@ -213,9 +267,11 @@ still open.
      - Medium
      - Pins on both M3 and M5 (3,281 sites, about 62% used), or the buses of
        ``u_channel0`` and ``u_channel3`` enter on the west and east edges through the
-       plain channels.
-     - The floorplan check of pin sides (script not written), and placement and global
-       route of the scheduler (flow being written). Not run.
+       plain channels. The 92.8 um scheduler uses both, with the far returns on its west
+       and east edges.
+     - The floorplan and scan check holds the pin sides and passes on the placed scheduler
+       (commit aed930c). Routing is open, because the flow has no global route yet and a
+       trial global route left 1 overflowing track in the scheduler.
    * - A6
      - The top's hold-buffer limit is 7% of about 2,600 um2, about 180 um2 or 3,100 of the
        smallest hold buffers. About 2,300 station hops have short wires (the plain
@@ -226,5 +282,6 @@ still open.
      - Hold the port registers to the 40 ps aim, clock each station from the trunk branch
        of its neighbouring partition, and check the top's hold-buffer area at its first
        clock tree.
-     - The skew and clock-budget script on the top (not written), and the hold-buffer
-       limit in the top's sign-off. Not run.
+     - The skew and clock-budget script on the top, and the hold-buffer limit in the top's
+       sign-off. Not run, because the script is not written and the top has no clock tree
+       yet.

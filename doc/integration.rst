@@ -109,7 +109,8 @@ After a fabric reset
 Traffic goes on with the active configuration, and a commit staged before the reset still
 lands. The first access after the reset is held with wait states until the main status has
 been copied across. ``IRQ_ENABLE``, ``FEC`` and ``CHAN_CFG_K`` read 0 and must be written
-again before the next commit, which would otherwise stage B = 0 and disable all channels.
+again before the next commit. A commit with B = 0 is refused, and all-zero ``CHAN_CFG_K``
+values would legally disable every channel.
 
 Re-arm after a slip
 ~~~~~~~~~~~~~~~~~~~

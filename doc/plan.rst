@@ -390,18 +390,22 @@ rewrite could activate it.
 A fabric reset clears the registers, the IRQ bits and the fabric side of each crossing,
 and traffic goes on with the active configuration. It also clears the shadow ``FEC`` and
 ``CHAN_CFG_K`` registers, while the record of written calendar entries lives in the main
-domain and survives. Software must therefore write ``FEC`` and all four ``CHAN_CFG_K``
-again before its next commit, or the commit would stage B = 0 and disable all four
-channels.
+domain and survives. A commit of an illegal setting is refused (Eufaula-RAC interface,
+section Accesses that give ERROR), so a commit straight after a fabric reset gets ERROR
+because B is 0. Software must still write ``FEC`` and all four ``CHAN_CFG_K`` again
+before its next commit. Writing ``FEC`` alone is not enough, because zeros in
+``CHAN_CFG_K`` are a legal setting that disables every channel.
 
 Floorplan
 ---------
 
-The outline is a 6:1 strip between the client MAC/PCS (north) and the FEC encoder (south),
-about 930 by 155 um. From west to east it holds the top region, ``u_channel0``,
-``u_channel1``, ``u_sched``, ``u_channel2`` and ``u_channel3``, and a top corridor runs
-along the south edge under all of them. The partitions are 117 um tall and the corridor
-about 36 um.
+The outline is a 6:1 strip between the client MAC/PCS (north) and the FEC encoder (south).
+From west to east it holds the top region, ``u_channel0``, ``u_channel1``, ``u_sched``,
+``u_channel2`` and ``u_channel3``, and a top corridor runs along the south edge under all
+of them. The plan's first estimate was a strip of about 930 by 155 um with partitions
+117 um tall, which the table below works through. The strip that the flow now uses,
+882.1 by 147.4 um with partitions 109.1 um tall and a corridor of 36.1 um, follows from
+the first placement (see Outlines).
 
 .. list-table::
    :header-rows: 1
