@@ -10,6 +10,10 @@ gds = "build/rac_channel/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The testbench runs the whole top, so it needs the memory of the scheduler too
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rac_channel_func.sdc"]

@@ -10,6 +10,10 @@ gds = "build/rac_sched/final.gds"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The testbench runs the whole top, so it needs the memory of the channels too
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rac_sched_func.sdc"]
