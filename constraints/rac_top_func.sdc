@@ -56,15 +56,22 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan pins. Chains 0 to 41 run on clk and chains 42 and 43 on fabric_clk.
 # With scan_en at 0 a scan input reaches only the scan pin of its chain's
-# first flop, which the flop ignores, so it gets no outside delay here. The
-# path stays timed for hold, and shift mode holds it to the tester budget.
+# first flop, which the flop ignores, so it gets a small outside delay here
+# rather than the client budget. Shift mode holds it to the tester budget.
 set main_scan_in [get_ports {scan_in[*]}]
 set fabric_scan_in [get_ports {scan_in[42] scan_in[43]}]
 set main_scan_in [delete_from_list $main_scan_in $fabric_scan_in]
-set_input_delay {*}$main_outside -max 0 $main_scan_in
+set_input_delay {*}$main_outside -max 100 $main_scan_in
 set_input_delay {*}$main_outside -min 0 $main_scan_in
-set_input_delay {*}$fabric_outside -max 0 $fabric_scan_in
+set_input_delay {*}$fabric_outside -max 100 $fabric_scan_in
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+set main_scan_out [get_ports {scan_out[*]}]
+set fabric_scan_out [get_ports {scan_out[42] scan_out[43]}]
+set main_scan_out [delete_from_list $main_scan_out $fabric_scan_out]
+set_output_delay {*}$main_outside -max 0 $main_scan_out
+set_output_delay {*}$main_outside -min 0 $main_scan_out
+set_output_delay {*}$fabric_outside -max 0 $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
 # A scan output carries the last register of its chain, which nothing
 # samples while scan_en is 0. Its timing is checked in shift mode.

@@ -31,13 +31,13 @@ sdc = ["constraints/rac_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rac_top_shift.sdc"]
 
-# Port budgets beyond the locked ones: scan pins in both modes (no outside
+# Port budgets beyond the locked ones: scan pins in both modes (a small outside
 # delay in the functional mode, where scan_en is 0), the interrupt, and the
 # functional budgets kept in shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "scan_*"
