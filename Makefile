@@ -10,7 +10,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth counts units lint test FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+.PHONY: all synth counts units lint test credit-loop FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
 
 all: synth
 
@@ -131,3 +131,19 @@ test:
 	python3 -m unittest discover -s tests
 	python3 model/gen_cases.py --check
 	tb/run.sh
+
+# The sustained workload with every client spending its credits 14 cycles late,
+# which the 80-credit pool is known not to carry (the open item credit_loop_14).
+# The target fails on a miss that is not listed, and on a listed one that has
+# gone, so that its row is then removed.
+CREDIT_LOOP_LOG := $(BUILD)/tb/credit_loop.log
+
+credit-loop:
+	@test -x $(BUILD)/tb/obj/rac_tb || { echo "build the testbench first (make test)"; exit 1; }
+	@$(BUILD)/tb/obj/rac_tb +test=workload +turnaround=14 +period_ns=0.6779 > $(CREDIT_LOOP_LOG) 2>&1; \
+	  grep -h "FIGURE payload_gbps" $(CREDIT_LOOP_LOG); \
+	  if [ "$$(tail -n 1 $(CREDIT_LOOP_LOG))" = "BENCH PASS" ]; then passed=1; else passed=0; fi; \
+	  if grep -q "^credit_loop_14 " signoff/pending; then listed=1; else listed=0; fi; \
+	  if [ $$passed = 1 ] && [ $$listed = 1 ]; then echo "credit loop passes: remove credit_loop_14 from signoff/pending"; exit 1; fi; \
+	  if [ $$passed = 0 ] && [ $$listed = 0 ]; then echo "credit loop fails and is not listed"; exit 1; fi; \
+	  if [ $$passed = 1 ]; then echo "credit loop passes"; else echo "credit loop fails, listed as credit_loop_14"; fi

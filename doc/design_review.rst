@@ -235,14 +235,17 @@ themselves are described in the run records in ``runs/``.
        commits refused, 255 accepted), but it is not yet in the repository. Open.
    * - A2
      - At 400G a channel needs 4.24 words per cycle, and 80 credits sustain that only over
-       a credit loop of at most 80 / 4.24 = 18.9 cycles. The channel takes 4 of them, so a
-       client that needs more than 14 cycles from a credit to the lane that spends it runs
-       below rate and the channel underruns.
+       a credit loop of at most 80 / 4.24 = 18.9 cycles. The plan's loop left the client
+       14 cycles, but the channel frees a row's credits only once the mapper has written
+       the whole row, so its part of the loop is about 9 cycles and a client may take only
+       9. At 14 cycles each channel underran 604 words in 16 superframes (1,327.3 Gb/s).
      - Medium
-     - None in the design, because the pool is set by the 16-row FIFO. The limit is given
-       to the client side in the Eufaula-RAC integration notes.
-     - ``+test=workload`` reaches 1,600.2 Gb/s at commit 956075d, but its client spends a
-       credit in the cycle after it arrives, so a 14-cycle turn-around is not tried. Open.
+     - The limit of 9 cycles is stated in the Eufaula-RAC interface (section Client
+       interface) and the integration notes. Lifting it to 14 cycles would need about 98
+       credits, which is 20 rows in place of the plan's 16.
+     - ``+test=workload`` runs every client at a 9-cycle turn-around and passes at
+       1,600.2 Gb/s. The 14-cycle case runs as ``make credit-loop`` and stays a listed
+       miss (``credit_loop_14`` in the open items). Open.
    * - A3
      - The ``clk`` pin lies above ``u_sched``, where the top cannot place a buffer. The
        first 117 um of the trunk is one M7 wire across the scheduler (about 1.5 kohm and

@@ -70,9 +70,11 @@ Clients
 
 A client must follow ``clientK_credit_init``. While it is high the client clears its
 credit count and sends nothing. A 400G client needs about 4.24 words per cycle, which 80
-credits sustain only if the client takes at most 14 cycles from a credit at its pins to
-the lane that spends it. A slower turn-around lowers the client's rate and shows up as
-underruns.
+credits sustain only if the client takes at most 9 cycles from a credit at its pins to the
+lane that spends it (Eufaula-RAC interface, section Client interface). A slower
+turn-around lowers the client's rate and shows up as underruns: at 10 cycles a channel
+underran 6 words in its first superframe, and at 14 cycles the four clients together
+carried 1,327 Gb/s.
 
 Software sequences
 ------------------

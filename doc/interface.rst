@@ -139,6 +139,12 @@ word's valid lane at the pins. Valid lanes are packed in arrival order and, with
 cycle, lane 0 first. Within a lane, byte 0 (bits ``[7:0]``) comes first. This gives the
 channel's byte stream.
 
+A 400G client needs 4.24 words a cycle, and a pool of 80 credits carries that over a credit
+loop of at most 80 / 4.24 = 18.9 cycles. The channel's part of the loop, from a lane at the
+pins to the credit that it frees, is about 9 cycles (the FIFO row waits for the mapper and
+for the rest of its lanes), so a client at 400G must spend a credit at most 9 cycles after
+it arrives at its pins. A slower client runs below its rate and the channel underruns.
+
 Line word
 ---------
 

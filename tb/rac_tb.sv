@@ -89,6 +89,7 @@ module rac_tb;
   int client_hold_off [CHANNELS];
   int client_release_lanes [CHANNELS];
   int client_quiet_lanes [CHANNELS];
+  int client_turnaround [CHANNELS];
   int client_count [CHANNELS];
   longint client_sent [CHANNELS];
   int client_injected [CHANNELS];
@@ -107,6 +108,7 @@ module rac_tb;
       .hold_off      (client_hold_off[k]),
       .release_lanes (client_release_lanes[k]),
       .quiet_lanes   (client_quiet_lanes[k]),
+      .turnaround    (client_turnaround[k]),
       .count         (client_count[k]),
       .sent          (client_sent[k]),
       .injected      (client_injected[k]),
@@ -353,7 +355,6 @@ module rac_tb;
   int superframe_underruns [CHANNELS];
   longint superframe_late_bytes [CHANNELS];
   longint superframe_bytes;
-  bit superframe_clean;
   int crc_misses;
   longint steady_bytes;
   int steady_superframes;
@@ -440,6 +441,16 @@ module rac_tb;
     total = 0;
     for (int i = 0; i < log_counter.size(); i++)
       if (log_counter[i] == counter && (use_late ? log_late[i] : log_early[i]) <= limit) total++;
+    return total;
+  endfunction
+
+  // Underrun words of a channel on the line in superframes first to last
+  function automatic int underruns_between(int k, int first, int last);
+    int total;
+    total = 0;
+    for (int i = 0; i < log_counter.size(); i++)
+      if (log_counter[i] == 4 + k && log_late[i] >= start_cycle[first] + LINE_DELAY
+          && log_late[i] < start_cycle[last] + LINE_DELAY + SF_CYCLES) total++;
     return total;
   endfunction
 
@@ -602,7 +613,6 @@ module rac_tb;
       end else begin
         line_fail($sformatf("%s is past N = %0d and must be stuff, saw %s", where, n, word_text(word)));
       end
-      superframe_clean = 0;
       return;
     end
 
@@ -635,7 +645,6 @@ module rac_tb;
       total_bytes[k] += count;
       return;
     end
-    superframe_clean = 0;
     if (word === STUFF_WORD) begin
       log_event(4 + k, t - 64, t);
       superframe_underruns[k]++;
@@ -684,7 +693,6 @@ module rac_tb;
       superframe_late_bytes[k] = 0;
     end
     superframe_bytes = 0;
-    superframe_clean = 1;
     crc_misses = 0;
     line_errors = 0;
   endfunction
@@ -702,7 +710,7 @@ module rac_tb;
     if (crc_misses > 0)
       note($sformatf("%0d line words of superframe %0d of %s differ from the case CRCs", crc_misses, superframe_run[index], cfg_name[id]));
     if (line_errors > 4) note($sformatf("%0d more line errors in superframe %0d of %s", line_errors - 4, superframe_run[index], cfg_name[id]));
-    if (superframe_clean && superframe_run[index] >= 1) begin
+    if (superframe_run[index] >= 1) begin
       steady_bytes += superframe_bytes;
       steady_superframes++;
     end
@@ -1333,16 +1341,28 @@ module rac_tb;
   // Runs
   task automatic run_workload();
     int id;
+    int turnaround;
     real gbps;
     load_case("sustained_4x400g", id);
+
+    // Every client spends a credit as late as the interface allows, 9 cycles after it
+    // reaches the pins, unless +turnaround=N asks for another figure
+    if (!$value$plusargs("turnaround=%d", turnaround)) turnaround = 9;
+    for (int k = 0; k < CHANNELS; k++) client_turnaround[k] = turnaround;
     bring_up(id);
     wait_line_runs(id, cfg_crc_superframes[id]);
+    for (int k = 0; k < CHANNELS; k++)
+      if (events_logged(4 + k) != 0)
+        fail($sformatf("channel %0d underran %0d words with a client turn-around of %0d cycles", k, events_logged(4 + k),
+                       client_turnaround[k]));
     check_counters("after the workload");
     check_irq("after the workload");
     for (int k = 0; k < CHANNELS; k++) begin
       logic [31:0] fill;
       check_fill(k, fill);
     end
+
+    // Payload over every superframe after the first, underruns included
     if (steady_superframes == 0) begin
       fail("no whole superframe in steady state");
     end else begin
@@ -1377,6 +1397,11 @@ module rac_tb;
     int n [CHANNELS];
     bit enable [CHANNELS];
     logic [31:0] fill;
+    logic [31:0] value;
+    logic [31:0] underruns_disabled [CHANNELS];
+    logic [31:0] underruns_drained [CHANNELS];
+    int stall_first;
+    int stall_last;
     load_case("change_a", first);
     load_case("change_b", second);
     cfg_after[second] = first;
@@ -1412,6 +1437,7 @@ module rac_tb;
         fail($sformatf("FILL_%0d shows %0d rows with %0d words held", k, fill[4:0], client_held[k]));
       client_gaps[k] = 1;
       client_hold_off[k] = 48;
+      reg_read(ADDR_UNDERRUN_COUNT + 12'(4 * k), underruns_disabled[k]);
     end
 
     program_config(third);
@@ -1420,9 +1446,15 @@ module rac_tb;
     wait_line_runs(third, 2);
     for (int k = 2; k < CHANNELS; k++) client_hold_off[k] = 0;
     check_counters("after re-enabling channels 2 and 3");
+    for (int k = 2; k < CHANNELS; k++) begin
+      reg_read(ADDR_UNDERRUN_COUNT + 12'(4 * k), value);
+      if (value != underruns_disabled[k])
+        fail($sformatf("UNDERRUN_COUNT_%0d rose from %0d to %0d after the channel was enabled again", k, underruns_disabled[k], value));
+    end
 
     // Drain the re-enabled channels
     wait_phase(20, 40);
+    stall_first = last_superframe + 1;
     client_stall[2] = 1;
     client_stall[3] = 1;
     wait_cycles(300);
@@ -1430,8 +1462,29 @@ module rac_tb;
     check_drained(3);
     client_stall[2] = 0;
     client_stall[3] = 0;
-    wait_line_runs(third, 5);
+    stall_last = last_superframe + 1;
+
+    // The drain's own underruns are in the superframes whose words were written while the
+    // clients stalled, and the count must hold still after them
+    wait_superframe(stall_last + 1);
+    wait_phase(40, 60);
+    for (int k = 2; k < CHANNELS; k++) begin
+      reg_read(ADDR_UNDERRUN_COUNT + 12'(4 * k), underruns_drained[k]);
+      note($sformatf("UNDERRUN_COUNT_%0d reads %0d after the drain, %0d words in superframes %0d to %0d", k,
+                     underruns_drained[k], underruns_between(k, stall_first, stall_last), stall_first, stall_last));
+    end
+    wait_line_runs(third, superframe_run[last_superframe] + 2);
     check_counters("after draining channels 2 and 3");
+    for (int k = 2; k < CHANNELS; k++) begin
+      reg_read(ADDR_UNDERRUN_COUNT + 12'(4 * k), value);
+      if (value != underruns_drained[k])
+        fail($sformatf("UNDERRUN_COUNT_%0d rose from %0d to %0d after the channel had recovered from the drain", k,
+                       underruns_drained[k], value));
+      if (underruns_between(k, activation_start[third], last_superframe - 1) != underruns_between(k, stall_first, stall_last))
+        fail($sformatf("channel %0d underran %0d words since it was enabled again, %0d of them outside the drain", k,
+                       underruns_between(k, activation_start[third], last_superframe - 1),
+                       underruns_between(k, activation_start[third], last_superframe - 1) - underruns_between(k, stall_first, stall_last)));
+    end
   endtask
 
   task automatic run_window();
@@ -1507,6 +1560,8 @@ module rac_tb;
     int first;
     int second;
     int third;
+    int swap_at;
+    longint bytes_before [CHANNELS];
     logic [31:0] value;
     load_case("sustained_4x400g", first);
     load_case("dual_400g", second);
@@ -1555,6 +1610,44 @@ module rac_tb;
     wait_line_runs(third, 4);
     check_counters("after the main reset");
     if (events_logged(0) != 2 || events_logged(1) != 5) fail("bench: lanes after the main reset were not sent");
+
+    // Main resets between a commit and its swap, in the superframe that carries the commit
+    // and in the next, after the re-enabled channels have taken their credits
+    for (int point = 0; point < 2; point++) begin
+      program_config(first);
+      swap_at = last_superframe + 4;
+      commit(first, swap_at);
+      wait_superframe(swap_at - 2 + point);
+      wait_phase(100, 140);
+      note($sformatf("main reset at phase %0d of superframe %0d, with the swap due at %0d", phase(), last_superframe, swap_at));
+      main_reset_assert();
+      wait_cycles(20);
+      main_reset_release();
+      value = 32'hFFFF_FFFF;
+      for (int i = 0; i < 64 && value[ST_MAIN_RESET] !== 1'b0; i++) reg_read(ADDR_STATUS, value);
+      if (value[ST_MAIN_RESET] !== 1'b0 || value[ST_COMMIT_PENDING] !== 1'b0 || value[ST_CAL_COMPLETE] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%08x after a main reset with a commit pending, expected MAIN_RESET, COMMIT_PENDING and CAL_COMPLETE 0",
+                       value));
+
+      // Shadow writes go in again, but a commit still needs the whole calendar
+      reg_write(ADDR_FEC, cfg_fec[first]);
+      reg_write(ADDR_CHAN_CFG + 12'd12, cfg_chan[first][3]);
+      reg_write(ADDR_CALENDAR + 12'd1020, cfg_cal[first][SF_CYCLES - 1]);
+      reg_expect(ADDR_FEC, cfg_fec[first], 32'hFFFF_FFFF, "after a main reset that met a pending commit");
+      reg_write(ADDR_CTRL, 32'h1, 1);
+      status_expect(ST_COMMIT_PENDING, 1'b0, "after a commit without a new calendar");
+    end
+
+    // Traffic comes back with the next whole calendar
+    for (int k = 0; k < CHANNELS; k++) bytes_before[k] = total_bytes[k];
+    program_config(first);
+    commit(first);
+    wait_swap(first);
+    wait_line_runs(first, 3);
+    check_counters("after main resets that met a pending commit");
+    for (int k = 0; k < CHANNELS; k++)
+      if (total_bytes[k] - bytes_before[k] < 2 * chan_c(first, k))
+        fail($sformatf("channel %0d carried %0d bytes in three superframes after the main resets", k, total_bytes[k] - bytes_before[k]));
   endtask
 
   task automatic run_fabricreset();
@@ -1723,6 +1816,8 @@ module rac_tb;
     logic [31:0] value;
     logic [11:0] unmapped [11];
     logic [11:0] read_only [9];
+    logic [31:0] illegal_fec [6];
+    logic [31:0] illegal_chan [2];
     c = '{0, 0, 0, 0};
     n = '{0, 0, 0, 0};
     enable = '{0, 0, 0, 0};
@@ -1843,9 +1938,27 @@ module rac_tb;
       reg_expect(ADDR_SLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "after a main reset during a read");
     end
 
-    // A whole idle calendar is accepted
+    // Illegal settings are refused with the calendar complete. 0x200 leaves B = 0 in its
+    // nine bits, and 0x180 is a nine-bit B above 256.
     program_config(id);
     status_expect(ST_CAL_COMPLETE, 1'b1, "after 256 calendar writes");
+    illegal_fec = '{32'h0000_0000, 32'h0000_0003, 32'h0000_0200, 32'h0000_0180, 32'h0020_0020, 32'h0021_0020};
+    foreach (illegal_fec[i]) begin
+      reg_write(ADDR_FEC, illegal_fec[i]);
+      reg_write(ADDR_CTRL, 32'h1, 1);
+      status_expect(ST_COMMIT_PENDING, 1'b0, $sformatf("after a commit with FEC 0x%08x", illegal_fec[i]));
+    end
+    reg_write(ADDR_FEC, cfg_fec[id]);
+    illegal_chan = '{{1'b1, 1'b0, 14'd100, 8'd0, 8'd241}, {1'b1, 1'b0, 14'(8 * SLOTS + 1), 8'd0, 8'd8}};
+    foreach (illegal_chan[i]) begin
+      reg_write(ADDR_CHAN_CFG + 12'd12, illegal_chan[i]);
+      reg_write(ADDR_CTRL, 32'h1, 1);
+      status_expect(ST_COMMIT_PENDING, 1'b0, $sformatf("after a commit with CHAN_CFG_3 0x%08x", illegal_chan[i]));
+    end
+    reg_write(ADDR_CHAN_CFG + 12'd12, cfg_chan[id][3]);
+    status_expect(ST_CAL_COMPLETE, 1'b1, "after refused commits");
+
+    // A whole idle calendar is accepted
     commit(id);
     reg_write(ADDR_CALENDAR + 12'd16, 32'hFFFF_FFFF, 1);
     reg_write(ADDR_CHAN_CFG, 32'h0, 1);
@@ -1913,7 +2026,6 @@ module rac_tb;
     judge_from = 10;
     line_superframe = -1;
     superframe_bytes = 0;
-    superframe_clean = 1;
     crc_misses = 0;
     steady_bytes = 0;
     steady_superframes = 0;
@@ -1935,6 +2047,7 @@ module rac_tb;
       client_hold_off[k] = 0;
       client_release_lanes[k] = 0;
       client_quiet_lanes[k] = 0;
+      client_turnaround[k] = 0;
       word_index[k] = 0;
       pointer[k] = 0;
       superframe_underruns[k] = 0;

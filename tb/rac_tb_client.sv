@@ -15,6 +15,7 @@ module rac_tb_client #(
   input  int           hold_off,
   input  int           release_lanes,
   input  int           quiet_lanes,
+  input  int           turnaround,
 
   output int           count,
   output longint       sent,
@@ -22,6 +23,8 @@ module rac_tb_client #(
   output int           held
 );
   import rac_tb_pkg::*;
+
+  localparam int DELAY_DEPTH = 64;
 
   longint next_lane;
   longint returned_since_fall;
@@ -32,6 +35,9 @@ module rac_tb_client #(
   bit rst_seen;
   bit init_seen;
   logic [31:0] random_state;
+  int arrived [DELAY_DEPTH];
+  int arrival_index;
+  int in_flight;
 
   initial begin
     data = '0;
@@ -49,7 +55,28 @@ module rac_tb_client #(
     rst_seen = 0;
     init_seen = 1;
     random_state = 32'h1234_5677 + 32'(CHANNEL) * 32'h0101_0101;
+    clear_arrivals();
   end
+
+  function automatic void clear_arrivals();
+    for (int i = 0; i < DELAY_DEPTH; i++) arrived[i] = 0;
+    arrival_index = 0;
+    in_flight = 0;
+  endfunction
+
+  // Credits at the pins in this cycle go into the delay line, and those that arrived
+  // turnaround cycles ago come out usable
+  function automatic int usable_credits(int credits);
+    int ready;
+    if (turnaround < 0 || turnaround >= DELAY_DEPTH)
+      fail($sformatf("client %0d: turn-around of %0d cycles is out of range", CHANNEL, turnaround));
+    arrival_index = (arrival_index + 1) % DELAY_DEPTH;
+    arrived[arrival_index] = credits;
+    in_flight += credits;
+    ready = arrived[(arrival_index + DELAY_DEPTH - turnaround) % DELAY_DEPTH];
+    in_flight -= ready;
+    return ready;
+  endfunction
 
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
@@ -115,14 +142,16 @@ module rac_tb_client #(
       held = 0;
       init_seen = 1;
       rst_seen = 1;
+      clear_arrivals();
     end else if (rst_seen && release_lanes > 0) begin
       // First cycle after the main reset ends
       send_without_credit(release_lanes);
       rst_seen = 0;
     end else if (credit_init) begin
       rst_seen = 0;
-      if (!init_seen) held = POOL - count;
+      if (!init_seen) held = POOL - count - in_flight;
       count = 0;
+      clear_arrivals();
       init_seen = 1;
 
       // Into a disabled channel
@@ -138,10 +167,11 @@ module rac_tb_client #(
         pool_checked = 0;
       end
       init_seen = 0;
-      count += int'(credit);
+      count += usable_credits(int'(credit));
       returned_since_fall += credit;
-      if (count > POOL)
-        fail($sformatf("client %0d holds %0d credits, more than the pool of %0d", CHANNEL, count, POOL));
+      if (count + in_flight > POOL)
+        fail($sformatf("client %0d holds %0d credits and has %0d on the way, more than the pool of %0d", CHANNEL, count,
+                       in_flight, POOL));
 
       // Free part of the pool after credit_init falls, exact while nothing can have left the FIFO
       if (!pool_checked && cycle - fall_cycle >= (hold_off > 48 ? hold_off : 48)) begin
