@@ -168,8 +168,11 @@ themselves are described in the run records in ``runs/``.
      - Case (b) is in ``+test=fabricreset``. After a fabric reset between the commit and
        the swap, ``COMMIT_PENDING`` still reads 1, shadow writes get ERROR and the staged
        configuration lands. The first access after a fabric reset waits 5 cycles, within
-       the limit of 6. Passes. Case (a) is in no run, because ``+test=mainreset`` resets
-       the main domain after the swap. Open.
+       the limit of 6. Case (a) is in ``+test=mainreset``, which resets the main domain
+       between a commit and its swap at two points. ``COMMIT_PENDING`` and
+       ``CAL_COMPLETE`` read 0 once the reset is copied across, shadow writes are taken
+       again, a commit without a full rewrite is refused, and a rewrite and commit bring
+       traffic back with no byte lost. Both pass at commit a11344e.
    * - S2
      - Two legal calendars with G = 1 (entry 255 is parity). The old one gives channel 0
        all four quarters of entry 254 and none of entries 0 to 2, and the new one all four
@@ -229,10 +232,10 @@ themselves are described in the run records in ``runs/``.
        straight after a fabric reset is refused. Software must still write ``FEC`` and all
        four ``CHAN_CFG_K`` again, because zeros in ``CHAN_CFG_K`` are a legal setting that
        disables every channel.
-     - No run of the testbench commits an illegal setting, and ``+test=fabricreset``
-       writes every register again before its commit. A unit test of ``top_ahb_regs`` over
-       every B, the N and C limits and random settings passes at commit 956075d (866
-       commits refused, 255 accepted), but it is not yet in the repository. Open.
+     - ``+test=registers`` commits B = 0, B = 3, two B values above 256, G equal to and
+       above B, an enabled channel with N = 241 and one with C above N P, and expects
+       ERROR with ``COMMIT_PENDING`` left at 0 for each, then a legal commit. Passes at
+       commit a11344e.
    * - A2
      - At 400G a channel needs 4.24 words per cycle, and 80 credits sustain that only over
        a credit loop of at most 80 / 4.24 = 18.9 cycles. The plan's loop left the client
