@@ -46,6 +46,7 @@ UNITS_rac_top := top_ahb_regs top_cdc top_timer top_fill_monitor top_error_count
 include tools/tools.mk
 -include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/signoff/own.mk
 
 # The netlist that the equivalence check takes, unless the layout names a later one
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/synth/$(level)/synth.v))
