@@ -14,9 +14,20 @@ foreach name $partition_order {
 }
 set macro_halo $partition_halo
 
+# No east-west top wire over a partition. Above the partitions the top has a
+# strip of about 2.2 um under the die edge, which the router would otherwise
+# take as a short cut between plain channels.
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach name $partition_order {
+  set box [[$block findInst $name] getBBox]
+  foreach layer $layers_across {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMax] [$box xMax] [ord::microns_to_dbu $die_top]
+  }
+}
+
 # Client pins straight above the channel's own pins, so the top's wires are
 # stubs. Mirrored channels give them in falling bit order.
-set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set placed {}
 foreach name $partition_order {
   if {![regexp {u_channel(\d)} $name -> channel]} {

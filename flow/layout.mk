@@ -66,11 +66,8 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage_rules,$(1),$(stage))
 
 $(LAYOUT_BUILD)/$(1)/placed.def $(LAYOUT_BUILD)/$(1)/placed.v: $(LAYOUT_BUILD)/$(1)/2_place.odb
 
-$(LAYOUT_BUILD)/$(1)/$(1).lef: $(LAYOUT_BUILD)/$(1)/2_place.odb flow/abstract.tcl
-	$(call layout_run,$(1),flow/abstract.tcl,abstract)
-
 .PHONY: layout-$(1)
-layout-$(1): $(LAYOUT_BUILD)/$(1)/placed.def $(if $(filter $(1),$(LAYOUT_PARTITIONS)),$(LAYOUT_BUILD)/$(1)/$(1).lef)
+layout-$(1): $(LAYOUT_BUILD)/$(1)/placed.def
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level_rules,$(level))))
@@ -100,5 +97,124 @@ layout-pictures: $(LAYOUT_BUILD)/rac_top/placed.def $(LAYOUT_BUILD)/rac_channel/
 	  PICTURE_WIDTH=$(if $(filter rac_top,$(level)),3600,900) \
 	  $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$(level)/picture.log 2>&1 &&) true
 
-# The equivalence check takes the last netlist of the flow, the placed one
-$(foreach level,$(LAYOUT_LEVELS),$(eval NETLIST_$(level) ?= $(LAYOUT_BUILD)/$(level)/placed.v))
+# The equivalence check takes the last netlist of the flow, the routed one
+$(foreach level,$(LAYOUT_LEVELS),$(eval NETLIST_$(level) ?= $(LAYOUT_BUILD)/$(level)/final.v))
+
+# Clock tree, routing, fill, GDS and timing views of the partitions, after
+# placement. `make layout` stops before these.
+ROUTE_STAGES := 3_cts 4_groute 5_route 6_final
+route_script_3_cts := flow/cts.tcl
+route_script_4_groute := flow/global_route.tcl
+route_script_5_route := flow/route.tcl
+route_script_6_final := flow/finish.tcl
+route_script_7_eco := flow/eco.tcl
+route_previous_3_cts := 2_place
+route_previous_4_groute := 3_cts
+route_previous_5_route := 4_groute
+route_previous_6_final := 5_route
+route_previous_7_eco := final
+route_output = $(if $(filter 6_final,$(1)),final,$(1))
+route_common := flow/corners.tcl flow/figures.tcl flow/config/common.tcl
+VIEW_CORNERS := ss ff tt
+ROUTE_CELL_FLAVORS := L R SL
+KLAYOUT_PYTHON ?= $(PYTHON)
+
+define route_stage_rules
+$(LAYOUT_BUILD)/$(1)/$(2).hash: $(LAYOUT_BUILD)/$(1)/$(route_previous_$(2)).odb $(call layout_sdc,$(1)) FORCE
+	$(call layout_hash,$(route_common) flow/config/$(1).tcl $(route_script_$(2)) $(call layout_sdc,$(1)) \
+	  $(LAYOUT_BUILD)/$(1)/$(route_previous_$(2)).odb)
+
+$(LAYOUT_BUILD)/$(1)/$(call route_output,$(2)).odb: $(LAYOUT_BUILD)/$(1)/$(2).hash
+	$(call layout_run,$(1),$(route_script_$(2)),$(2))
+endef
+
+# One session for each corner, since a view written with several corners
+# loaded takes the slow clock-to-output at every corner
+define route_view_rules
+$(LAYOUT_BUILD)/$(1)/views_$(2).hash: $(LAYOUT_BUILD)/$(1)/final.odb $(call layout_sdc,$(1)) FORCE
+	$(call layout_hash,$(route_common) flow/config/$(1).tcl flow/views.tcl $(call layout_sdc,$(1)) \
+	  $(LAYOUT_BUILD)/$(1)/final.odb)
+
+$(LAYOUT_BUILD)/$(1)/$(1)_$(2).lib: export CORNER := $(2)
+$(LAYOUT_BUILD)/$(1)/$(1)_$(2).lib: $(LAYOUT_BUILD)/$(1)/views_$(2).hash
+	$(call layout_run,$(1),flow/views.tcl,views_$(2))
+endef
+
+define route_level_rules
+$(foreach stage,$(ROUTE_STAGES) 7_eco,$(eval $(call route_stage_rules,$(1),$(stage))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call route_view_rules,$(1),$(corner))))
+
+$(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.v: $(LAYOUT_BUILD)/$(1)/final.odb
+
+# The abstract of the routed partition is written in the slow corner's view
+# session, and the top is built on it
+$(LAYOUT_BUILD)/$(1)/$(1).lef: $(LAYOUT_BUILD)/$(1)/$(1)_ss.lib
+
+# Standard cells from their GDS, the SRAMs as their LEF views, since the
+# platform has no layout of them. The rule follows the database, because
+# make would take the DEF, which has no recipe of its own, as unchanged.
+$(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/final.odb scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(LAYOUT_BUILD)/$(1)/final.def --out $$@ --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavor,$(ROUTE_CELL_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --gds $(foreach flavor,$(ROUTE_CELL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --macros $(PLATFORM_DIR)/lef \
+	  > $(LAYOUT_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/gds.log; exit 1; }
+
+.PHONY: route-$(1) eco-$(1)
+route-$(1): $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.gds \
+  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_BUILD)/$(1)/$(1)_$(corner).lib)
+
+eco-$(1): $(LAYOUT_BUILD)/$(1)/7_eco.odb
+endef
+
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call route_level_rules,$(level))))
+
+.PHONY: route
+route: $(foreach level,$(LAYOUT_PARTITIONS),route-$(level))
+
+# Clock tree, routing and GDS of the top, on the routed partitions' LEF,
+# GDS and timing views. `make layout` stops before these.
+TOP_STAGES := 3_cts 4_groute 5_route 6_final
+top_build := $(LAYOUT_BUILD)/rac_top
+top_script_3_cts := flow/cts_top.tcl
+top_script_4_groute := flow/global_route_top.tcl
+top_script_5_route := flow/route_top.tcl
+top_script_6_final := flow/finish.tcl
+top_previous_3_cts := 2_place
+top_previous_4_groute := 3_cts
+top_previous_5_route := 4_groute
+top_previous_6_final := 5_route
+top_output = $(if $(filter 6_final,$(1)),final,$(1))
+top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/config/common.tcl
+top_views := $(foreach level,$(LAYOUT_PARTITIONS),$(foreach corner,ss ff,$(LAYOUT_BUILD)/$(level)/$(level)_$(corner).lib))
+
+define top_stage_rules
+$(top_build)/$(1).hash: $(top_build)/$(top_previous_$(1)).odb $(call layout_sdc,rac_top) $(top_views) FORCE
+	$(call layout_hash,$(top_common) flow/config/rac_top.tcl $(top_script_$(1)) $(call layout_sdc,rac_top) \
+	  $(top_views) $(top_build)/$(top_previous_$(1)).odb)
+
+$(top_build)/$(call top_output,$(1)).odb: $(top_build)/$(1).hash
+	$(call layout_run,rac_top,$(top_script_$(1)),$(1))
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage))))
+
+$(top_build)/final.def $(top_build)/final.v: $(top_build)/final.odb
+
+# The partitions' own GDS replace their abstracts. The merge looks for
+# NAME.lef and NAME.gds of each block in one folder.
+$(top_build)/final.gds: $(top_build)/final.odb scripts/gds_merge.py \
+  $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(level)/$(level).lef $(LAYOUT_BUILD)/$(level)/final.gds)
+	@mkdir -p $(top_build)/blocks
+	$(foreach level,$(LAYOUT_PARTITIONS),ln -sf $(abspath $(LAYOUT_BUILD)/$(level)/$(level).lef) $(top_build)/blocks/$(level).lef && \
+	  ln -sf $(abspath $(LAYOUT_BUILD)/$(level)/final.gds) $(top_build)/blocks/$(level).gds &&) true
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(top_build)/final.def --out $@ --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavor,$(ROUTE_CELL_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	  --gds $(foreach flavor,$(ROUTE_CELL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --macros $(top_build)/blocks \
+	  > $(top_build)/gds.log 2>&1 || { tail -20 $(top_build)/gds.log; exit 1; }
+
+.PHONY: route-rac_top
+route-rac_top: $(top_build)/final.def $(top_build)/final.gds

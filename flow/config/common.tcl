@@ -21,3 +21,33 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band_rows 10
 set scan_buffer BUFx4f_ASAP7_75t_R
 set scan_fanout 24
+set scan_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_slew_margin 20
+
+# Buffer on each input that meets logic
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree and timing repair, in ps
+set timing_corners {ss ff}
+set clock_wire_layer M5
+set clock_max_skew 50
+set setup_margin 5
+set hold_margin 10
+
+# Hold repair may use the delay cells, which the dont-use list bars. They
+# take half the area of plain buffers for the same repair.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+# Fill of each flavor, since a gap takes the implant of its neighbors. The
+# decap cells have M1 shapes that can break spacing to the wires when added
+# after routing, so the rows get plain fillers.
+set fill_cells {}
+foreach flavor $cell_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# Hand-off views: the LEF abstract comes from the session of this corner
+set abstract_corner ss
+
+# ECO on the routed database: repairs in this order
+set eco_actions {setup hold}

@@ -39,3 +39,7 @@ set scan_exclude {}
 
 # Placement
 set place_density 0.66
+
+# Clock tree: about 240 ps at SS once routed, the budget
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

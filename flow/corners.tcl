@@ -1,0 +1,24 @@
+# Settings and Liberty by corner for the stages after placement
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+source flow/config/common.tcl
+source flow/config/$level.tcl
+
+# The SRAMs have a single view, which every corner takes
+proc read_corners {corners} {
+  global platform cell_flavors macro_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach flavor $cell_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*.lib*]]
+        read_liberty -corner $corner [lindex $files 0]
+      }
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}

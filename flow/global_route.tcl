@@ -1,0 +1,41 @@
+# Global route, then timing repair on the routes' parasitics
+source flow/corners.tcl
+source flow/figures.tcl
+read_corners $timing_corners
+read_db $build_dir/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_routing_layers -signal [join $routing_layers -]
+
+global_route -verbose -congestion_report_file $build_dir/4_groute_congestion.rpt
+report_wire_length -summary
+
+# The register nearest the mean arrival moves with the wires, so the port
+# budgets are read again on every new set of parasitics
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_figures routed $timing_corners
+
+# Repair, then legalize and route again what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_figures repaired $timing_corners
+
+set report $build_dir/4_groute_timing.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_design_area >> $report
+
+write_db $build_dir/4_groute.odb
+write_def $build_dir/4_groute.def
