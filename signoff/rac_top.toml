@@ -1,5 +1,5 @@
 # Top level with the four channel copies and the scheduler
-include = "signoff/rac_top.limits.toml"
+include = ["signoff/rac_top.limits.toml", "signoff/rac_top_power.toml"]
 design = "designs/rac_top.json"
 
 [files]
@@ -13,15 +13,24 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
-# Hardened partitions: abstracts of their placed databases for now, with
-# GDS and timing views to follow from their routed databases
+# Hardened partitions: abstracts, GDS and timing views of their routed
+# databases, one view a corner
 [[macro]]
 name = "rac_channel"
 lef = "build/rac_channel/rac_channel.lef"
+gds = "build/rac_channel/final.gds"
+lib = { slow = "build/rac_channel/rac_channel_ss.lib", typical = "build/rac_channel/rac_channel_tt.lib", fast = "build/rac_channel/rac_channel_ff.lib" }
 
 [[macro]]
 name = "rac_sched"
 lef = "build/rac_sched/rac_sched.lef"
+gds = "build/rac_sched/final.gds"
+lib = { slow = "build/rac_sched/rac_sched_ss.lib", typical = "build/rac_sched/rac_sched_tt.lib", fast = "build/rac_sched/rac_sched_ff.lib" }
+
+# The bump sites that the grid stage writes must be the ones committed here
+[[rebuilt]]
+committed = "signoff/rac_top_power.toml"
+built = "build/rac_top/bumps.toml"
 
 [[mode]]
 name = "func"
