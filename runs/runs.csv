@@ -14,18 +14,19 @@ layout_top_reset (bypass removed),rac_top,placement,-82.7,-158.3,37.3,n/a,n/a,22
 layout_top_reset (reset region),rac_top,placement,-4.0,-4.0,40.5,n/a,n/a,2275,50e1d6d
 layout_top_reset,rac_channel,placement,0.5,0.0,-7.8,n/a,n/a,7040,50e1d6d
 layout_top_reset,rac_sched,placement,-3.6,-7.6,-7.5,n/a,n/a,5116,50e1d6d
-layout_top_route (first build; sign-off),rac_top,routing,-90.0,-906.5,-43.4,0,0,3825,wip
-layout_top_route (second build),rac_top,global route,-399.5,-14180.5,-14.2,0,n/a,3998,wip
-layout_top_route (second build),rac_top,routing,-290.4,-8365.3,-23.7,0,0,3998,wip
-layout_first_route,rac_channel,clock tree,5.8,0.0,9.9,n/a,n/a,7507,wip
-layout_first_route,rac_channel,global route,-10.3,-10.3,5.5,0,n/a,7618,wip
-layout_first_route,rac_channel,route,5.3,0.0,9.3,0,0,7618,wip
-layout_first_route (first sign-off),rac_channel,sign-off,9.3,0.0,4.1,n/a,n/a,7591,wip
-layout_first_route,rac_sched,clock tree,3.2,0.0,10.0,n/a,n/a,5584,wip
-layout_first_route,rac_sched,global route,2.8,0.0,5.5,0,n/a,5655,wip
-layout_first_route,rac_sched,route,2.0,0.0,7.2,0,0,5655,wip
-layout_first_route (first sign-off),rac_sched,sign-off,0.4,0.0,2.0,n/a,n/a,5593,wip
-layout_first_route (port buffers),rac_sched,sign-off,1.9,0.0,1.9,n/a,n/a,5607,wip
-layout_first_route (ECO),rac_sched,eco,3.0,0.0,8.9,n/a,0,5695,wip
-layout_first_route,rac_sched,sign-off,4.2,0.0,7.1,n/a,n/a,5655,wip
-layout_first_route,rac_channel,sign-off,7.2,0.0,9.3,n/a,n/a,7618,wip
+layout_top_route (first build; sign-off),rac_top,routing,-90.0,-906.5,-43.4,0,0,3825,f5a4f51
+layout_top_route (second build),rac_top,global route,-399.5,-14180.5,-14.2,0,n/a,3998,f5a4f51
+layout_top_route (second build),rac_top,routing,-290.4,-8365.3,-23.7,0,0,3998,f5a4f51
+layout_first_route,rac_channel,clock tree,5.8,0.0,9.9,n/a,n/a,7507,3836399
+layout_first_route,rac_channel,global route,-10.3,-10.3,5.5,0,n/a,7618,3836399
+layout_first_route,rac_channel,route,5.3,0.0,9.3,0,0,7618,3836399
+layout_first_route (first sign-off),rac_channel,sign-off,9.3,0.0,4.1,n/a,n/a,7591,3836399
+layout_first_route,rac_sched,clock tree,3.2,0.0,10.0,n/a,n/a,5584,3836399
+layout_first_route,rac_sched,global route,2.8,0.0,5.5,0,n/a,5655,3836399
+layout_first_route,rac_sched,route,2.0,0.0,7.2,0,0,5655,3836399
+layout_first_route (first sign-off),rac_sched,sign-off,0.4,0.0,2.0,n/a,n/a,5593,3836399
+layout_first_route (port buffers),rac_sched,sign-off,1.9,0.0,1.9,n/a,n/a,5607,3836399
+layout_first_route (ECO),rac_sched,eco,3.0,0.0,8.9,n/a,0,5695,3836399
+layout_first_route,rac_sched,sign-off,4.2,0.0,7.1,n/a,n/a,5655,3836399
+layout_first_route,rac_channel,sign-off,7.2,0.0,9.3,n/a,n/a,7618,3836399
+ci dry run (clean clone),rac_top,routing,-96.1,-1105.6,-16.2,0,0,n/a,f5a4f51
