@@ -113,19 +113,22 @@ themselves are described in the run records in ``runs/``.
      - Corridor about 36 um tall (about 1,220 free tracks, 70% use) and partitions 117 um
        tall.
      - Global route of the top with the corridor's congestion map, no overflow. The top is
-       placed with a 36.1 um corridor and partitions 109.1 um tall (commit aed930c). A
-       trial global route outside the flow left 957 overflowing tracks, with the worst
-       spot (145%) in the 2.3 um strip north of ``u_channel1``, not in the corridor. The
-       flow has no global route yet, and the corridor's map was not studied. Open.
+       placed with a 36.1 um corridor and partitions 109.1 um tall (commit aed930c). The
+       first global route left 957 overflowing tracks, with the worst spot (145%) in the
+       2.3 um strip north of ``u_channel1``, not in the corridor. Obstructions now keep
+       east-west top wires out of that strip, and the top's global and detailed routes
+       have no overflow and no violations (run record "Top clock tree and routing",
+       commit f5a4f51). Passes.
    * - R8
      - The pin of ``line_data[0]`` is about 185 um from the scheduler. Of the 352.9 ps
        that the output delay leaves, the partition keeps 237.3 ps, and 116 ps remain for a
        wire that needs 124 to 153 ps when repeated.
      - High
      - The line word is registered again in a top station beside its pins.
-     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. Not run,
-       because there is no clock tree or routing yet and the top reads the partitions as
-       abstracts without timing.
+     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. The top
+       is routed on the partitions' timing views (commit f5a4f51), and its worst setup
+       paths are the far return and configuration stations, not the line word. Flat
+       timing with every level extracted has not been run on the routed top. Open.
    * - R9
      - Ten SRAMs in one row take 167.2 um of a 173 um channel and leave about 1 um per pin
        alley, where the SRAM input buffers need at least 4 um.
@@ -134,9 +137,9 @@ themselves are described in the run records in ``runs/``.
        pair holding one slice of both banks.
      - The SRAM block is placed as 115.3 x 88 um with 5 um alleys (commit aed930c). The
        floorplan and scan check holds the facing pairs, alleys of at least 4 um and 1 um
-       keep-outs, and it passes on the placed channel. Routing is open, because the flow
-       has no global route yet and a trial global route left 1 overflowing track in the
-       channel.
+       keep-outs, and it passes on the placed channel. The channel's global and detailed
+       routes have no overflow and no violations (run record "First route of the
+       partitions", commit 3836399). Passes.
    * - R10
      - SRAM clocks budgeted 40 ps early put a flop at 320 ps and an SRAM at 240 ps within
        the tolerances, 80 ps apart and over the 60 ps skew limit. At FF the offset falls
@@ -144,8 +147,11 @@ themselves are described in the run records in ``runs/``.
      - High
      - SRAM clock pins are on the flop figure, and the SRAM input hold is met with hold
        buffers (about 90 um2 per channel).
-     - The skew and clock-budget script on each partition, and hold at FF in sign-off. Not
-       run, because the script is not written and there is no clock tree yet.
+     - The clock report (``make own-clock-report``) and sign-off's hold at FF on each
+       partition. SRAM clock pins sit within 11 ps of the flops' mean (channel 307.0
+       against 296.2 ps at SS), skew is 29.9 ps in the channel and 22.6 ps in the
+       scheduler, and sign-off's slack check passes with hold +9.3 and +7.1 ps at FF
+       (commit 3836399). Passes.
    * - R11
      - The channel outline of 173 x 127 um gave 7,800 / (21,971 - 7,022) = 52%
        utilization, not 58%.
