@@ -11,6 +11,40 @@ global_placement -density $place_density
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# A net with no loads and no port loses its driver, and so on back
+# through buffers and tie cells
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set input "NULL"
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} {
+        return
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc center {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -121,23 +155,13 @@ dict for {domain flops} $domains {
       }
     }
 
-    # The tie cell that held the output low goes
+    # The tie-off that held the output low goes, buffers included. A net
+    # left behind under the port's name would be the port itself in the
+    # written netlist, with two drivers.
     set out_term [$block findBTerm "scan_out\[$bit\]"]
     set old_net [$out_term getNet]
     $out_term connect $previous
-    if {$old_net ne "NULL"} {
-      if {[llength [$old_net getBTerms]] == 0} {
-        foreach iterm [$old_net getITerms] {
-          set tie [$iterm getInst]
-          if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-          }
-        }
-        if {[llength [$old_net getITerms]] == 0} {
-          odb::dbNet_destroy $old_net
-        }
-      }
-    }
+    remove_dead_driver $old_net
     puts $report "chain $bit $domain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
   }
 }

@@ -37,6 +37,13 @@ output_ns = [0.0, 0.4406]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# A partition pin that the plan gives every partition, which this one does
+# not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same scan pins; the scheduler's clock gates take scan_en as their test enable, so test_mode has no load"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
