@@ -63,8 +63,20 @@ def main():
 
     # The DEF, with every LEF named by its full path. KLayout would look for
     # the technology file's own LEF list beside the DEF and miss the vias.
+    # The DEF is read in the cells' database unit. Reading a GDS into a
+    # layout of another unit would change the unit and leave the integer
+    # coordinates as they are, which scales the whole design.
+    units = set()
+    for path in arguments.gds + macro_gds:
+        source = db.Layout()
+        source.read(path)
+        units.add(round(source.dbu, 9))
+    if len(units) != 1:
+        sys.exit(f"gds_merge: the GDS files have different database units: {sorted(units)}")
+    unit = units.pop()
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
+    config.dbu = unit
     config.lef_files = [os.path.abspath(path) for path in arguments.lef + macro_lefs]
     config.read_lef_with_def = False
     config.layer_map = layer_map(arguments.technology)
@@ -96,6 +108,8 @@ def main():
     if missing:
         sys.exit("gds_merge: cells without layout: " + " ".join(missing[:20]))
 
+    if round(layout.dbu, 9) != unit:
+        sys.exit(f"gds_merge: the layout's database unit changed to {layout.dbu}")
     layout.write(arguments.out)
     print(f"gds_merge: wrote {arguments.out}, top cell {top.name}, {len(keep)} cells")
 
