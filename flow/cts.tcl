@@ -70,7 +70,11 @@ read_sdc $::env(SDC)
 # tree is routed, which would make the estimated tree far too slow
 set_wire_rc -clock -layer $clock_wire_layer
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  {*}$clock_tree_options
 
 # Port budgets count from the mean arrival of the tree just built
 set ::clock_tree_built 1

@@ -5,8 +5,8 @@ set macro_lefs [list $platform/lef/fakeram_256x64.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib]
 
 # Floorplan
-set die_width 178.524
-set die_height 109.08
+set die_width 179.604
+set die_height 110.16
 set utilization_target 58
 
 # SRAM block
@@ -40,3 +40,6 @@ set place_density 0.68
 # Clock tree: about 290 ps at SS once routed, for a budget of 300
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx12_ASAP7_75t_R}
+# Clusters of about 20 flops gave the tree of the 58% outline a seventh
+# level and 35 ps more insertion than the budget's 300 ps
+set clock_tree_options {-sink_clustering_size 40}

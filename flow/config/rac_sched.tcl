@@ -5,8 +5,8 @@ set macro_lefs [list $platform/lef/fakeram7_256x32.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram7_256x32.lib]
 
 # Floorplan
-set die_width 92.826
-set die_height 109.08
+set die_width 93.312
+set die_height 110.16
 set utilization_target 56
 
 # Calendar SRAMs

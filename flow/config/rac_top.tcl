@@ -8,8 +8,8 @@ set partition_order {u_channel0 u_channel1 u_sched u_channel2 u_channel3}
 set partition_mirrored {u_channel2 u_channel3}
 
 # Floorplan
-set die_width 882.09
-set die_height 147.42
+set die_width 886.896
+set die_height 148.50
 set top_region_width 25.0
 set corridor_height 36.0
 set channel_gap 11.9
@@ -35,7 +35,7 @@ set grid_upper_pitch 10.8
 set grid_upper_width 1.6
 # Bumps in a checkerboard of 30 columns and 5 rows, VDD where the column
 # and row numbers add up to an even number: 75 for each net, sites at
-# x = 29.403 (i + 0.5) and y = 29.484 (j + 0.5) um. Each pad is 16 um
+# x = 29.563 (i + 0.5) and y = 29.7 (j + 0.5) um. Each pad is 16 um
 # square and feeds the M9 straps of its net that pass under it.
 set bump_columns 30
 set bump_rows 5
@@ -64,4 +64,7 @@ set top_extra_length -100.0
 # 23 ps each at SS
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_step 23.0
-set balance_rounds 6
+set balance_rounds 10
+
+# Fill follows the ECO stage
+set finish_from 5_eco
