@@ -1,6 +1,9 @@
 # Fill and the final database
 source flow/corners.tcl
-read_db $build_dir/5_route.odb
+if {![info exists finish_from]} {
+  set finish_from 5_route
+}
+read_db $build_dir/$finish_from.odb
 
 filler_placement $fill_cells
 global_connect

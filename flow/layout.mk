@@ -108,6 +108,7 @@ route_script_4_groute := flow/global_route.tcl
 route_script_5_route := flow/route.tcl
 route_script_6_final := flow/finish.tcl
 route_script_7_eco := flow/eco.tcl
+route_sources_7_eco := flow/eco_route.tcl
 route_previous_3_cts := 2_place
 route_previous_4_groute := 3_cts
 route_previous_5_route := 4_groute
@@ -121,7 +122,7 @@ KLAYOUT_PYTHON ?= $(PYTHON)
 
 define route_stage_rules
 $(LAYOUT_BUILD)/$(1)/$(2).hash: $(LAYOUT_BUILD)/$(1)/$(route_previous_$(2)).odb $(call layout_sdc,$(1)) FORCE
-	$(call layout_hash,$(route_common) flow/config/$(1).tcl $(route_script_$(2)) $(call layout_sdc,$(1)) \
+	$(call layout_hash,$(route_common) flow/config/$(1).tcl $(route_script_$(2)) $(route_sources_$(2)) $(call layout_sdc,$(1)) \
 	  $(LAYOUT_BUILD)/$(1)/$(route_previous_$(2)).odb)
 
 $(LAYOUT_BUILD)/$(1)/$(call route_output,$(2)).odb: $(LAYOUT_BUILD)/$(1)/$(2).hash
@@ -175,18 +176,20 @@ route: $(foreach level,$(LAYOUT_PARTITIONS),route-$(level))
 
 # Clock tree, routing and GDS of the top, on the routed partitions' LEF,
 # GDS and timing views. `make layout` stops before these.
-TOP_STAGES := 3_cts 4_groute 5_route 6_final
+TOP_STAGES := 3_cts 4_groute 5_route 5_eco 6_final
 top_build := $(LAYOUT_BUILD)/rac_top
 top_script_3_cts := flow/cts_top.tcl
 top_script_4_groute := flow/global_route_top.tcl
 top_script_5_route := flow/route_top.tcl
+top_script_5_eco := flow/eco_top.tcl
 top_script_6_final := flow/finish.tcl
 top_previous_3_cts := 2_place
 top_previous_4_groute := 3_cts
 top_previous_5_route := 4_groute
-top_previous_6_final := 5_route
+top_previous_5_eco := 5_route
+top_previous_6_final := 5_eco
 top_output = $(if $(filter 6_final,$(1)),final,$(1))
-top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/config/common.tcl
+top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/config/common.tcl
 top_views := $(foreach level,$(LAYOUT_PARTITIONS),$(foreach corner,ss ff,$(LAYOUT_BUILD)/$(level)/$(level)_$(corner).lib))
 
 define top_stage_rules

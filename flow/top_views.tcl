@@ -128,10 +128,13 @@ proc report_clock_times {stage corners} {
 
 # Balance
 # Each partition's flops are clocked at its pin's arrival plus the mean of
-# its view's shortest and longest clock tree paths. Delay cells stand in
-# front of partition pins and taps, where they are added or taken away until
-# every mean lies within half a cell of a common time. That time is the
-# latest of the means that each would have without its delay cells.
+# its view's shortest and longest clock tree paths. Delay cells are added or
+# taken away one at a time in front of the last trunk buffer of each
+# partition pin and tap, until every mean lies within half a cell of a
+# common time. The buffer keeps driving the pin, so the slew there, and with
+# it the partition's own latency, stays as it was. The common time is the
+# latest partition mean without delay cells. A group of top flops that comes
+# later than that keeps its time.
 proc clock_target_net {name} {
   set block [ord::get_db_block]
   if {[string match top_* $name]} {
@@ -149,10 +152,17 @@ proc net_driver {net} {
   error "clock net [$net getName] has no driver"
 }
 
-# Delay cells in front of a net, nearest first
+# Delay cells stand between the last trunk buffer of a target and the net
+# that feeds it, which other branches may share. The input pin of that buffer
+# is returned.
+proc delay_input_pin {net} {
+  return [[[net_driver $net] getInst] findITerm A]
+}
+
+# Delay cells in front of the last buffer of a target, nearest first
 proc delay_chain {net} {
   set chain {}
-  set inst [[net_driver $net] getInst]
+  set inst [[net_driver [[delay_input_pin $net] getNet]] getInst]
   while {[string match clock_delay_* [$inst getName]]} {
     lappend chain $inst
     set inst [[net_driver [[$inst findITerm A] getNet]] getInst]
@@ -163,84 +173,119 @@ proc delay_chain {net} {
 proc add_delay {net} {
   global balance_buffer
   set block [ord::get_db_block]
-  set driver [net_driver $net]
-  lassign [[$driver getInst] getLocation] x y
+  set pin [delay_input_pin $net]
+  set source [$pin getNet]
+  lassign [[$pin getInst] getLocation] x y
   set count 0
   while {[$block findInst clock_delay_$count] ne "NULL"} {
     incr count
   }
-  set input [odb::dbNet_create $block clock_delay_${count}_clk]
-  $input setSigType CLOCK
-  $driver connect $input
+  set output [odb::dbNet_create $block clock_delay_${count}_clk]
+  $output setSigType CLOCK
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_delay_$count]
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
-  [$delay findITerm A] connect $input
-  [$delay findITerm Y] connect $net
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $output
+  $pin connect $output
 }
 
-# The delay cell's driver takes over its output net, so that the net that a
-# partition pin or tree hangs on keeps its name
+# The loads of the delay cell go back to its input net
 proc remove_delay {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  set driver [net_driver $input]
+  set loads [lmap iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set iterm
+  }]
   odb::dbInst_destroy $inst
-  $driver connect $output
-  odb::dbNet_destroy $input
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
-# Each target's own delay for one cell, from the last round that changed it,
-# since a cell in front of a partition pin drives more wire than one in front
-# of a tree
 proc balance_clock {corner estimate} {
   global balance_step balance_rounds
   set times [clock_times $corner]
   set target [tcl::mathfunc::max {*}[lmap {name value} $times {
-    expr {[lindex $value 1] - [llength [delay_chain [clock_target_net $name]]] * $balance_step}
-  }]]
-  set steps [dict map {name value} $times {set balance_step}]
-  set changed {}
-  set last 0
-  for {set round 0} {$round < $balance_rounds} {incr round} {
-    if {$round} {
-      set before $times
-      set times [clock_times $corner]
-      dict for {name count} $changed {
-        set moved [expr {abs([lindex [dict get $times $name] 1] - [lindex [dict get $before $name] 1])}]
-        dict set steps $name [expr {max(5.0, $moved / $count)}]
-      }
-    }
-    set last [expr {$last || $round == $balance_rounds - 1}]
-    set changed {}
-    dict for {name value} $times {
-      set want [expr {$target - [lindex $value 1]}]
-      set count [expr {int(floor(abs($want) / [dict get $steps $name] + ($last ? 0.5 : 0.0)))}]
-      set net [clock_target_net $name]
-      if {$want < 0} {
-        set count [expr {min($count, [llength [delay_chain $net]])}]
-      }
-      if {!$count} {
-        continue
-      }
-      for {set index 0} {$index < $count} {incr index} {
-        if {$want > 0} {
-          add_delay $net
-        } else {
-          remove_delay [lindex [delay_chain $net] 0]
-        }
-      }
-      dict set changed $name $count
-    }
-    puts [format "balance round %d at %s: %.1f ps, %d delay cells added or taken away" $round $corner $target \
-      [tcl::mathop::+ 0 {*}[dict values $changed]]]
-    if {![dict size $changed]} {
-      if {$last} {
-        break
-      }
-      set last 1
+    if {[string match top_* $name]} {
       continue
     }
+    expr {[lindex $value 1] - [llength [delay_chain [clock_target_net $name]]] * $balance_step}
+  }]]
+
+  # A target whose cell is taken away right after it was added, or the
+  # other way round, lies within one cell of the common time and stays
+  set directions [dict create]
+  set settled {}
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set changed 0
+    dict for {name value} $times {
+      if {$name in $settled} {
+        continue
+      }
+      set want [expr {$target - [lindex $value 1]}]
+      set net [clock_target_net $name]
+      set direction 0
+      if {$want > $balance_step / 2} {
+        set direction 1
+      } elseif {$want < -$balance_step / 2 && [llength [delay_chain $net]]} {
+        set direction -1
+      }
+      if {!$direction} {
+        continue
+      }
+      if {[dict exists $directions $name] && [dict get $directions $name] == -$direction} {
+        lappend settled $name
+        continue
+      }
+      dict set directions $name $direction
+      if {$direction > 0} {
+        add_delay $net
+      } else {
+        remove_delay [lindex [delay_chain $net] 0]
+      }
+      incr changed
+    }
+    puts [format "balance round %d at %s: %.1f ps, %d delay cells added or taken away" $round $corner $target $changed]
+    if {!$changed} {
+      break
+    }
     eval $estimate
+    set times [clock_times $corner]
   }
+}
+
+# The same in one step, from arrivals that can't be estimated again before
+# the nets are routed: each target takes the number of cells nearest to its
+# distance from the common time
+proc balance_clock_once {corner} {
+  global balance_step
+  set times [clock_times $corner]
+  set target [tcl::mathfunc::max {*}[lmap {name value} $times {
+    if {[string match top_* $name]} {
+      continue
+    }
+    expr {[lindex $value 1] - [llength [delay_chain [clock_target_net $name]]] * $balance_step}
+  }]]
+  set changed 0
+  dict for {name value} $times {
+    set net [clock_target_net $name]
+    set count [expr {round(($target - [lindex $value 1]) / $balance_step)}]
+    if {$count < 0} {
+      set count [expr {-min(-$count, [llength [delay_chain $net]])}]
+    }
+    for {set index 0} {$index < abs($count)} {incr index} {
+      if {$count > 0} {
+        add_delay $net
+      } else {
+        remove_delay [lindex [delay_chain $net] 0]
+      }
+    }
+    incr changed [expr {abs($count)}]
+  }
+  puts [format "balance at %s: %.1f ps, %d delay cells added or taken away" $corner $target $changed]
 }

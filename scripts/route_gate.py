@@ -6,8 +6,8 @@ import pathlib
 import re
 import sys
 
-SLACK = re.compile(r"^extracted slack at (\w+): setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps$")
-TNS = re.compile(r"^extracted TNS: (-?[0-9.]+) ps setup, (-?[0-9.]+) ps hold$")
+# The routed stage of a level and the word that opens its figures in the log
+STAGES = {"5_route": "extracted", "5_eco": "after"}
 
 
 def listed_keys(pending):
@@ -24,15 +24,17 @@ def violations(report):
     return len(re.findall(r"^violation type:", text, re.MULTILINE))
 
 
-def slacks(log):
+def slacks(log, word):
+    slack = re.compile(rf"^{word} slack at (\w+): setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps$")
+    tns = re.compile(rf"^{word} TNS: (-?[0-9.]+) ps setup, (-?[0-9.]+) ps hold$")
     found = {}
     total = None
     for line in log.read_text().splitlines():
-        match = SLACK.match(line.strip())
+        match = slack.match(line.strip())
         if match:
             corner, setup, hold = match.groups()
             found[corner] = (float(setup), float(hold))
-        match = TNS.match(line.strip())
+        match = tns.match(line.strip())
         if match:
             total = (float(match.group(1)), float(match.group(2)))
     return found, total
@@ -42,15 +44,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL=STAGE, where STAGE is the last routed stage")
     options = parser.parse_args()
 
     build = pathlib.Path(options.build)
     keys = listed_keys(pathlib.Path(options.pending))
     misses = []
-    for level in options.levels:
-        report = build / level / "5_route_drc.rpt"
-        log = build / level / "5_route.log"
+    levels = []
+    for entry in options.levels:
+        level, _, stage = entry.partition("=")
+        stage = stage or "5_route"
+        if stage not in STAGES:
+            print(f"{level}: unknown stage {stage}")
+            return 1
+        levels.append(level)
+        report = build / level / f"{stage}_drc.rpt"
+        log = build / level / f"{stage}.log"
         for path in (report, log):
             if not path.is_file():
                 print(f"{level}: missing {path}")
@@ -59,7 +68,7 @@ def main():
         print(f"{level}: {count} router violations")
         if count:
             misses.append((f"route_drc_{level}", f"{count} violations"))
-        figures, total = slacks(log)
+        figures, total = slacks(log, STAGES[stage])
         if set(figures) != {"ss", "ff"} or total is None:
             print(f"{level}: no extracted slack at both corners, or no TNS, in {log}")
             return 1
@@ -85,7 +94,7 @@ def main():
     missed = {key for key, _ in misses}
     for key in sorted(keys):
         judged = any(key.startswith("route_") and (key.endswith("_" + level) or f"_{level}_" in key)
-                     for level in options.levels)
+                     for level in levels)
         if judged and key not in missed:
             print(f"note: {key} is listed but nothing fails under it; remove its row")
     print("route gate:", "PASS" if status == 0 else "FAIL")

@@ -1,0 +1,58 @@
+# Clock balance and timing repair of the routed top on extracted wires, with
+# the cells that change legalized and their nets routed again
+source flow/corners.tcl
+source flow/figures.tcl
+source flow/top_views.tcl
+source flow/eco_route.tcl
+read_corners $timing_corners
+read_partition_views $timing_corners
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_delay_cells]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
+report_clock_times before $timing_corners
+report_figures before $timing_corners
+
+# The global routes left the partitions' branches up to 40 ps apart from
+# what the routed wires give, so the delay cells are set once more here. The
+# clock is routed and extracted again before any repair, which would
+# otherwise time the new clock nets without their wires.
+set before [cell_states]
+global_route -start_incremental
+balance_clock_once [lindex $timing_corners 0]
+detailed_placement
+check_placement
+route_changes $before $build_dir/5_eco_drc.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
+report_clock_times balanced $timing_corners
+report_figures balanced $timing_corners
+
+# Repair on the new clock
+set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+route_changes $before $build_dir/5_eco_drc.rpt
+
+write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
+report_clock_times after $timing_corners
+report_figures after $timing_corners
+
+set report $build_dir/5_eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
