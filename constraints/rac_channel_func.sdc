@@ -44,6 +44,13 @@ set_output_delay {*}$outside -min 0 $station_outputs
 set client_inputs [get_ports {client_data client_valid}]
 set client_outputs [get_ports {client_credit client_credit_init}]
 set_input_delay {*}$outside -max 290 $client_inputs
-set_input_delay {*}$outside -min 0 $client_inputs
+# Hold on the client inputs is closed here, not at the top, where no cell
+# can stand between the pins. At the top these registers sit behind about
+# 200 ps more clock tree than in the channel alone, and the 5% derates on
+# that tree and the offset from the top's mean arrival take up to 45 ps at
+# FF. The hold cells are three times slower at SS than at FF, so the same
+# paths then run short of setup there. On the routed top, 50 ps left 24 ps
+# of hold at FF and missed setup at SS by 18 ps, and 40 ps sits in between.
+set_input_delay {*}$outside -min -40 $client_inputs
 set_output_delay {*}$outside -max 325 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs

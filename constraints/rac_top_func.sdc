@@ -55,9 +55,6 @@ set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan pins. Chains 0 to 41 run on clk and chains 42 and 43 on fabric_clk.
-# With scan_en at 0 a scan input reaches only the scan pin of its chain's
-# first flop, which the flop ignores, so it gets a small outside delay here
-# rather than the client budget. Shift mode holds it to the tester budget.
 set main_scan_in [get_ports {scan_in[*]}]
 set fabric_scan_in [get_ports {scan_in[42] scan_in[43]}]
 set main_scan_in [delete_from_list $main_scan_in $fabric_scan_in]
@@ -76,6 +73,12 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 # A scan output carries the last register of its chain, which nothing
 # samples while scan_en is 0. Its timing is checked in shift mode.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# A scan input reaches only the scan pins of its chain's first flop (the
+# layout check fails on any other load, at every level), and with scan_en
+# at 0 every scan flop takes its functional input, so nothing that arrives
+# on a scan input is captured in this mode. Shift mode times these paths.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # Asynchronous resets. Each pin clears its reset synchronizer at once, and
 # its domain leaves reset only when the synchronizer lets it go. The paths

@@ -563,7 +563,10 @@ order.
 Timing budgets
 --------------
 
-Every partition port is registered inside the partition. The path between a port register
+Every partition port is registered inside the partition. In the scheduler the
+configuration values (``cfg_*``) and five strobes (``sf_start``, ``commit``,
+``cal_wr_valid`` and the return valids) reach registers through the registers' own enable
+multiplexer, which is the only logic in front of them. The path between a port register
 and its pin gets 35% of the period (237.3 ps), and the top wire with its station gets the
 other 65% (440.6 ps). A hop to the far channels fits easily, since even 250 um of repeated
 wire costs at most about 210 ps.
@@ -596,6 +599,17 @@ such station because the partition itself touches the pins.
    * - ``ahb_*``
      - 1.0 ns each way at 2 ns
      - 2,000 - 1,000 - 60 = 940 ps
+
+The client inputs have no minimum delay outside, and their registers in the channel sit
+behind the whole top trunk, about 200 ps of clock at FF that the client's launch does not
+share. The 5% derates on that trunk and the offset between the channel's registers and
+the top's mean arrival take up to 45 ps of hold at FF. No cell can stand on the top's
+client wires, which run straight from the die edge to the channel pins, so the channel
+closes this hold itself: its constraints take the client inputs 40 ps early
+(``set_input_delay -min -40``). The hold cells that this adds are about three times
+slower at SS than at FF, so the same paths lose setup at SS. On the routed top a margin of
+50 ps left 24 ps of hold at FF and missed setup at SS by 18 ps (run record "Top clock
+balance and the client window"), so the margin is 40 ps.
 
 Targets
 ~~~~~~~

@@ -476,6 +476,33 @@ def next_in_chain(net, design, masters, loads, pin_net, scan_flops):
     return flops, terminals
 
 
+def scan_input_loads(net, design, masters, loads, pin_net):
+    """Pins behind a scan input net, through buffers and inverters, that are
+    neither a scan flop's SI pin nor a partition's scan input."""
+    stray = []
+    frontier = [net]
+    for _ in range(32):
+        following = []
+        for current in frontier:
+            for component, pin in loads.get(current, []):
+                if component == "PIN":
+                    continue
+                master_name = design["components"][component]["master"]
+                master = masters.get(master_name, {})
+                if pin == "SI" and master_name.startswith("SDF"):
+                    continue
+                if master.get("class", "").startswith("BLOCK") and plain(pin).startswith("scan_in["):
+                    continue
+                if pin == "A" and repeater(masters, master_name):
+                    following.append(pin_net.get((component, "Y")))
+                    continue
+                if master.get("pins", {}).get(pin) == "OUTPUT":
+                    continue
+                stray.append(f"{plain(component)}/{pin}")
+        frontier = following
+    return stray
+
+
 def check_chains(report, design, masters, settings, targets):
     pin_net, drivers = connectivity(design, masters)
     loads = {}
@@ -527,6 +554,14 @@ def check_chains(report, design, masters, settings, targets):
             if last in excluded:
                 report.fail("chains", f"chain {bit} ends on the synchronizer stage {plain(last)}")
             counts.setdefault(domain, []).append(length)
+    # The functional mode's false path from the scan inputs rests on this:
+    # a scan input reaches scan pins alone, which scan_en at 0 deselects
+    for name, pin in design["pins"].items():
+        if plain(name).startswith("scan_in[") and pin.get("direction") == "INPUT":
+            stray = scan_input_loads(pin_net.get(("PIN", name)), design, masters, loads, pin_net)
+            if stray:
+                report.fail("scan_in", f"{plain(name)} reaches {len(stray)} pins that are not "
+                            f"scan inputs, such as {stray[0]}")
     missing = scan_flops - seen
     if missing:
         report.fail("chains", f"{len(missing)} scan flops on no chain, such as {plain(sorted(missing)[0])}")
@@ -606,6 +641,12 @@ def faults(level, design, masters, settings):
     flop = next(name for name, c in sorted(design["components"].items()) if c["master"].startswith("SDF"))
     yield "flop out of its chain", lambda d: d["nets"].update(
         {net: [t for t in terms if t != (flop, "SI")] for net, terms in d["nets"].items()})
+    scan_input = next(name for name in sorted(design["pins"]) if plain(name).startswith("scan_in["))
+    gate = next(name for name, c in sorted(design["components"].items())
+                if c["master"].startswith("NAND2"))
+    yield "scan input into logic", lambda d: d["nets"].update(
+        {net: terms + [(gate, "A")] for net, terms in d["nets"].items()
+         if ("PIN", scan_input) in terms})
     yield "crowded core", lambda d: d["components"].update(
         {f"extra{i}": {"master": "DFFHQNx1_ASAP7_75t_R", "placed": False} for i in range(60000)})
     cell = next(name for name, c in sorted(design["components"].items())
