@@ -127,6 +127,24 @@ $(BUILD)/synth/lint/inputs.sha256: FORCE
 
 lint: $(BUILD)/synth/lint/pass
 
+# Whole sign-off. Every level is rebuilt to GDS and its views, the sign-off
+# command judges one level at a time, since a run takes most of the memory,
+# and the project's own checks follow. Each level's report stays in
+# build/signoff/LEVEL, where the own checks read it.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route route-rac_top
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff run signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	$(MAKE) layout-check scan-shift four-state own-checks own-checks-fails || status=1; \
+	exit $$status
+
 # Tests of the reference model, then every run of the testbench
 test:
 	python3 -m unittest discover -s tests
