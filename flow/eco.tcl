@@ -1,10 +1,10 @@
-# Timing repair on the extracted wires of the routed partition, with the
-# cells that it changes legalized and their nets routed again
+# Timing repair of the routed partition on extracted wires, with the cells
+# that it changes legalized and their nets routed again. Fill follows.
 source flow/corners.tcl
 source flow/figures.tcl
 source flow/eco_route.tcl
 read_corners $timing_corners
-read_db $build_dir/final.odb
+read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -17,7 +17,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_sdc $::env(SDC)
 report_figures before $timing_corners
 
-remove_fillers
 set before [cell_states]
 global_route -start_incremental
 foreach action $eco_actions {
@@ -35,15 +34,15 @@ foreach action $eco_actions {
 }
 detailed_placement
 check_placement
+route_changes $before $build_dir/5_eco_drc.rpt
 
-route_changes $before $build_dir/7_eco_drc.rpt
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
+write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_sdc $::env(SDC)
 report_figures after $timing_corners
+
+set report $build_dir/5_eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report

@@ -1,9 +1,6 @@
 # Fill and the final database
 source flow/corners.tcl
-if {![info exists finish_from]} {
-  set finish_from 5_route
-}
-read_db $build_dir/$finish_from.odb
+read_db $build_dir/5_eco.odb
 
 filler_placement $fill_cells
 global_connect

@@ -102,18 +102,18 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval NETLIST_$(level) ?= $(LAYOUT_BUILD)/$(le
 
 # Clock tree, routing, fill, GDS and timing views of the partitions, after
 # placement. `make layout` stops before these.
-ROUTE_STAGES := 3_cts 4_groute 5_route 6_final
+ROUTE_STAGES := 3_cts 4_groute 5_route 5_eco 6_final
 route_script_3_cts := flow/cts.tcl
 route_script_4_groute := flow/global_route.tcl
 route_script_5_route := flow/route.tcl
 route_script_6_final := flow/finish.tcl
-route_script_7_eco := flow/eco.tcl
-route_sources_7_eco := flow/eco_route.tcl
+route_script_5_eco := flow/eco.tcl
+route_sources_5_eco := flow/eco_route.tcl
 route_previous_3_cts := 2_place
 route_previous_4_groute := 3_cts
 route_previous_5_route := 4_groute
-route_previous_6_final := 5_route
-route_previous_7_eco := final
+route_previous_5_eco := 5_route
+route_previous_6_final := 5_eco
 route_output = $(if $(filter 6_final,$(1)),final,$(1))
 route_common := flow/corners.tcl flow/figures.tcl flow/config/common.tcl
 VIEW_CORNERS := ss ff tt
@@ -142,7 +142,7 @@ $(LAYOUT_BUILD)/$(1)/$(1)_$(2).lib: $(LAYOUT_BUILD)/$(1)/views_$(2).hash
 endef
 
 define route_level_rules
-$(foreach stage,$(ROUTE_STAGES) 7_eco,$(eval $(call route_stage_rules,$(1),$(stage))))
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rules,$(1),$(stage))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call route_view_rules,$(1),$(corner))))
 
 $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.v: $(LAYOUT_BUILD)/$(1)/final.odb
@@ -166,7 +166,7 @@ $(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/final.odb scripts/gds_merge
 route-$(1): $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_BUILD)/$(1)/$(1)_$(corner).lib)
 
-eco-$(1): $(LAYOUT_BUILD)/$(1)/7_eco.odb
+eco-$(1): $(LAYOUT_BUILD)/$(1)/5_eco.odb
 endef
 
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call route_level_rules,$(level))))

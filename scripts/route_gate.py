@@ -53,7 +53,7 @@ def main():
     levels = []
     for entry in options.levels:
         level, _, stage = entry.partition("=")
-        stage = stage or "5_route"
+        stage = stage or "5_eco"
         if stage not in STAGES:
             print(f"{level}: unknown stage {stage}")
             return 1

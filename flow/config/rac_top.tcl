@@ -65,6 +65,3 @@ set top_extra_length -100.0
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_step 23.0
 set balance_rounds 10
-
-# Fill follows the ECO stage
-set finish_from 5_eco

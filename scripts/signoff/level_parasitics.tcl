@@ -20,7 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Routed databases are extracted, with the kit's one set of rules for every
 # corner. The others are estimated from their global routes or placement.
 switch -regexp -- [file tail $database] {
-  {^(5_route|final)} {
+  {^(5_route|5_eco|final)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out_dir/parasitics.spef

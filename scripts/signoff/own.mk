@@ -47,14 +47,14 @@ own_source := $(if $(filter auto,$(OWN_PARASITICS)),$(firstword \
 # The newest database of the stages is taken, since a stage that runs again
 # leaves the later ones stale. OWN_STAGES=2_place, for example, times the
 # placed databases whatever else exists.
-OWN_STAGES ?= final 5_route 4_groute 3_cts 2_place
+OWN_STAGES ?= final 5_eco 5_route 4_groute 3_cts 2_place
 own_newest = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(OWN_STAGES),$(BUILD)/$(1)/$(stage).$(2))) 2>/dev/null))
 own_database = $(call own_newest,$(1),odb)
 own_netlist = $(word 1,$(call own_files_$(own_source),$(1)))
 own_spef = $(word $(if $(filter ss,$(2)),2,3),$(call own_files_$(own_source),$(1)))
 own_text_signoff = parasitics extracted by the sign-off
 own_text_flow = parasitics extracted by the flow
-own_method = $(if $(filter final.odb 5_route.odb,$(notdir $(call own_database,$(1)))),extracted,estimated)
+own_method = $(if $(filter final.odb 5_eco.odb 5_route.odb,$(notdir $(call own_database,$(1)))),extracted,estimated)
 own_text_own = $(subst @,$(own_space),$(subst $(own_space),$(own_comma)$(own_space),$(foreach level,$(1),$(level)@$(notdir $(call own_database,$(level)))@$(call own_method,$(level)))))
 
 # A partition alone is read as the top, in the flat design by its copies
