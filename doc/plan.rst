@@ -661,27 +661,33 @@ A trunk of placed buffers then runs east and west along the corridor to a clock 
 south edge of each partition and to the top's flops.
 
 Each partition has a clock budget with two figures, insertion delay to flops and to SRAM
-clock pins, met within 20 ps. We start from these.
+clock pins, met within 20 ps. The plan started from 300 ps in a channel and 240 ps in the
+scheduler, with a trunk of about 200 ps. The routed top's trunk came out at about 285 ps
+to a channel pin at SS, since the channels lie up to 330 um from the root, and the
+channel's budget is now 280 ps, which its routed tree meets. The measured figures of
+every level and the runs that made them are in the clock budget document (section
+"Measured figures").
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
      - Flops and SRAMs
-     - Top trunk
-     - Latest flop
+     - Top trunk (SS)
+     - Latest flop (SS)
    * - ``rac_channel``
-     - 300 ps
-     - about 200 ps
-     - about 500 ps
+     - 280 ps (first 300 ps)
+     - about 285 ps
+     - about 600 ps
    * - ``rac_sched``
      - 240 ps
-     - about 260 ps
-     - about 500 ps
+     - about 320 ps
+     - about 600 ps
 
 The trunk adds delay on the short branch to the scheduler, so that all five partitions and
-the stations are clocked together at about 500 ps, 140 ps inside the 640 ps limit. The
-skew limits follow from the budgets. Inside a partition the flops lie within 60 ps. Two
+the stations are clocked together, with their mean arrivals about 555 ps from the pin at
+SS and the latest flop inside the 640 ps limit. The skew limits follow from the budgets.
+Inside a partition the flops lie within 60 ps. Two
 partitions can each miss their budget by 20 ps and the trunk adds about 20 ps of its own,
 so two flops in different partitions lie within 60 + 2 x 20 + 20 = 120 ps. A port register
 and the top station beside it differ by the partition's 20 ps and the trunk's 20 ps, so we

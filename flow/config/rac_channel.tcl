@@ -37,9 +37,9 @@ set scan_exclude {}
 # Placement
 set place_density 0.68
 
-# Clock tree: about 290 ps at SS once routed, for a budget of 300
+# Clock tree: about 276 ps at SS once routed, for a budget of 280
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx12_ASAP7_75t_R}
 # Clusters of about 20 flops gave the tree of the 58% outline a seventh
-# level and 35 ps more insertion than the budget's 300 ps
+# level and about 316 ps of insertion at SS
 set clock_tree_options {-sink_clustering_size 40}
