@@ -43,14 +43,17 @@ set_output_delay {*}$outside -min 0 $station_outputs
 # top's port buffer and the few microns of wire down to the channel edge.
 set client_inputs [get_ports {client_data client_valid}]
 set client_outputs [get_ports {client_credit client_credit_init}]
-set_input_delay {*}$outside -max 290 $client_inputs
-# Hold on the client inputs is closed here, not at the top, where no cell
-# can stand between the pins. At the top these registers sit behind about
-# 200 ps more clock tree than in the channel alone, and the 5% derates on
-# that tree and the offset from the top's mean arrival take up to 45 ps at
-# FF. The hold cells are three times slower at SS than at FF, so the same
-# paths then run short of setup there. On the routed top, 50 ps left 24 ps
-# of hold at FF and missed setup at SS by 18 ps, and 40 ps sits in between.
-set_input_delay {*}$outside -min -40 $client_inputs
+# The client inputs are timed tighter here than the top's 270 ps and its
+# short wires to the channel pins ask, in both directions, since no cell can
+# stand on those wires. At the top these registers sit behind about 280 ps
+# more clock tree than in the channel alone (SS), and the 5% derates on that
+# trunk and the offset of each channel from the top's mean arrival take up
+# to 36 ps of setup at SS and 31 ps of hold at FF that the channel alone does
+# not see. The hold cells are three times slower at SS than at FF, so every
+# ps of hold margin costs about three of setup: 50 ps early left 24 ps of
+# hold at FF on the routed top and missed setup at SS by 18 ps, and 40 ps
+# missed it by 28 ps with this outline's clock tree.
+set_input_delay {*}$outside -max 300 $client_inputs
+set_input_delay {*}$outside -min -30 $client_inputs
 set_output_delay {*}$outside -max 325 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs
