@@ -25,6 +25,21 @@ place_macro -macro_name [lindex $srams 1] \
   -location [list [expr {$middle + $sram_alley / 2}] $y] -orientation R0
 set macro_halo $sram_halo
 
+# The rows in the alley are fed by one M5 strap on each side, and the west
+# one stops about 1.7 um short of the core's north edge. A clock buffer in
+# the alley's top row then dropped 0.56% of VDD against the partition's
+# 0.5% (whole sign-off of the scheduler on the first routed outline), so no
+# cell stands in the alley's top seven rows. The blockage keeps 0.3 um clear
+# of each halo, where the fixed edge cells of the alley's rows stand.
+set alley_rows 7
+set alley_inset [expr {$sram_halo + 0.3}]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$middle - $sram_alley / 2 + $alley_inset}]] \
+  [ord::microns_to_dbu [expr {$core_north - $alley_rows * $row_height}]] \
+  [ord::microns_to_dbu [expr {$middle + $sram_alley / 2 - $alley_inset}]] \
+  [ord::microns_to_dbu $core_north]
+
 # Returns on the sides, the line word in the middle of the south edge
 lassign $pins_near_span near_low near_high
 lassign $pins_far_span far_low far_high
