@@ -151,7 +151,7 @@ $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.v: $(LAYOUT_BUILD)/$(1
 # session, and the top is built on it
 $(LAYOUT_BUILD)/$(1)/$(1).lef: $(LAYOUT_BUILD)/$(1)/$(1)_ss.lib
 
-# Standard cells from their GDS, the SRAMs as their LEF views, since the
+# Standard cells from their GDS, the SRAMs as empty cells, since the
 # platform has no layout of them. The rule follows the database, because
 # make would take the DEF, which has no recipe of its own, as unchanged.
 $(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/final.odb scripts/gds_merge.py

@@ -86,8 +86,11 @@ def main():
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
 
-    # Cell layouts replace the LEF views. A macro without a GDS keeps its
-    # LEF pins and obstructions, so that it stays a black box with pins.
+    # Cell layouts replace the LEF views. A macro without a GDS, such as the
+    # kit's SRAMs, which have no layout, goes out as an empty cell: its LEF
+    # view is an abstract, not drawn metal, and the kit's SRAM abstracts put
+    # their signal pins 24 nm from their own M4 supply bars. The sign-off
+    # takes such a cell as a black box with its LEF pins.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     drawn = set()
@@ -97,7 +100,11 @@ def main():
         source.read(path)
         drawn |= {cell.name for cell in source.each_cell()}
     for master in without_gds:
-        print(f"gds_merge: {master} has no GDS, its LEF view is kept")
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"gds_merge: no cell {master} in the layout of the DEF")
+        cell.clear()
+        print(f"gds_merge: {master} has no GDS and goes out as an empty cell")
 
     # Nothing but the design's own hierarchy goes out
     keep = set(top.called_cells()) | {top.cell_index()}
