@@ -404,8 +404,8 @@ From west to east it holds the top region, ``u_channel0``, ``u_channel1``, ``u_s
 ``u_channel2`` and ``u_channel3``, and a top corridor runs along the south edge under all
 of them. The plan's first estimate was a strip of about 930 by 155 um with partitions
 117 um tall, which the table below works through. The strip that the flow now uses,
-882.1 by 147.4 um with partitions 109.1 um tall and a corridor of 36.1 um, follows from
-the first placement (see Outlines).
+886.9 by 148.5 um with partitions 110.2 um tall and a corridor of 36 um, is derived from
+the utilization measured at RTL freeze (see Outlines).
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +488,26 @@ strip at 6:1. The derivation is in the run record "First placement of every leve
    * - Strip
      -
      - 882.1 x 147.4 um (5.98:1), corridor 36.1 um, plain channels 11.8 to 12.0 um
+     -
+
+At RTL freeze the outline was derived once more in the same way, from the placed cell
+area of the frozen RTL (7,041 um2 in the channel and 5,116 um2 in the scheduler), in the
+run record "RTL freeze and the derived outline". This is the fixed outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline at RTL freeze
+     - Utilization placed / routed
+   * - ``rac_channel``
+     - 179.604 x 110.16 um
+     - 58.8% / 63.1%
+   * - ``rac_sched``
+     - 93.312 x 110.16 um
+     - 56.6% / 61.8%
+   * - Strip
+     - 886.896 x 148.50 um (5.97:1), corridor 36 um
      -
 
 In each channel the ten SRAMs form a block of about 112 x 88 um on the return-port side,
@@ -755,7 +775,8 @@ each run covers are listed in the Eufaula-RAC design review.
 Status
 ------
 
-The outline is not frozen. The outlines above were derived from the first placement and
-will be derived again from the utilization measured at RTL freeze, when the outline is
-fixed. The estimates of 0.13 um2 per cell and of the cell counts in the plan's first tables
-were replaced by the first synthesis.
+The RTL is frozen at commit 956075d, and the outline was derived from the utilization
+measured on it (section "Outlines"). After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and its commit and run record give that reason. The
+estimates of 0.13 um2 per cell and of the cell counts in the plan's first tables were
+replaced by the first synthesis.

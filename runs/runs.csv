@@ -30,3 +30,10 @@ layout_first_route (ECO),rac_sched,eco,3.0,0.0,8.9,n/a,0,5695,3836399
 layout_first_route,rac_sched,sign-off,4.2,0.0,7.1,n/a,n/a,5655,3836399
 layout_first_route,rac_channel,sign-off,7.2,0.0,9.3,n/a,n/a,7618,3836399
 ci dry run (clean clone),rac_top,routing,-96.1,-1105.6,-16.2,0,0,n/a,f5a4f51
+layout_top_balance (clusters of 40; -40/290),rac_top,eco,-27.95,-3054.9,10.6,n/a,0,3861,cd55548
+layout_top_balance (-30/300),rac_top,eco,15.7,0.0,1.75,n/a,0,3815,cd55548
+layout_top_balance (-30/300; partition ECO),rac_top,eco,0.02,0.0,9.25,n/a,0,3881,cd55548
+rtl_freeze,rac_channel,global route,7.8,0.0,10.0,2,n/a,7420,b0a1172
+rtl_freeze,rac_channel,eco,15.2,0.0,10.2,n/a,0,7668,b0a1172
+rtl_freeze,rac_sched,eco,2.8,0.0,10.1,5,0,5653,b0a1172
+rtl_freeze,rac_top,eco,4.0,0.0,7.7,3,0,3857,b0a1172
