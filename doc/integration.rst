@@ -1,7 +1,7 @@
 Eufaula-RAC integration notes
 =============================
 
-Eufaula-RAC is a hard block of about 930 by 155 um that sits between the client MAC/PCS on
+Eufaula-RAC is a hard block of 886.9 by 148.5 um that sits between the client MAC/PCS on
 its north side and the FEC encoder on its south side. The DSP contains two instances, one
 for each optical carrier. They are identical, share no logic and are built from one set of
 views. Both can run from the same ``clk`` and ``fabric_clk``, while each has separate
@@ -31,7 +31,7 @@ Pins
      - At the centre of the edge, fed from the chip's clock spine.
    * - South
      - ``line_data``, ``line_valid``
-     - In the middle half of the edge (about x = 232 to 698 um), in the encoder's bit
+     - In the middle half of the edge (x = 221.9 to 665.0 um), in the encoder's bit
        order with ``line_data[0]`` at the west end.
    * - West
      - ``ahb_*``, ``irq``, ``frame_sync``, ``fabric_clk``, ``rst_n``, ``fabric_rst_n``,
@@ -42,15 +42,16 @@ Pins
      -
 
 The block routes signals on M1 to M7 and carries power on M8 and M9, so the chip cannot
-route over it. Power enters only at the six ``VDD`` and ``VSS`` pin pairs on M9 listed in
-the Eufaula-RAC plan, section Power, and the chip's bumps must land on them.
+route over it. Power enters only at the 75 ``VDD`` and 75 ``VSS`` pads on M9 listed in the
+Eufaula-RAC plan, section Power, and the chip's bumps must land on them.
 
 Clocks and modes
 ----------------
 
 ``clk`` runs at 1.475 GHz (677.9 ps) and ``fabric_clk`` at 500 MHz, asynchronous to it.
-From the ``clk`` pin the block's tree reaches its flops and SRAMs at about 500 ps (at most
-640 ps), which the chip's clock spine should take into account. The pin drives about 117
+From the ``clk`` pin the block's tree reaches its flops and SRAMs at about 555 ps on
+average at SS and 325 ps at FF (at most 640 ps), which the chip's clock spine should take
+into account; the clock budget document gives the measured figures. The pin drives about 117
 um of M7 (about 17 fF) before the first buffer.
 
 There are two modes. In ``func`` both clocks run at speed and ``scan_en`` and

@@ -737,12 +737,17 @@ current paths.
 .. list-table::
    :header-rows: 1
 
-   * - Bump site
+   * - Bump sites
      - Position (um)
      - Pins
-   * - 0 to 5
-     - x = 77.5 + 155 i (i = 0 to 5), y = 77.5
-     - One ``VDD`` and one ``VSS`` pin on M9, 10 um apart in x
+   * - 30 columns by 5 rows, ``VDD`` where column and row add up to an even number
+     - x = 29.563 (i + 0.5), i = 0 to 29; y = 29.7 (j + 0.5), j = 0 to 4
+     - A 16 um square pad of ``VDD`` or ``VSS`` on M9 at each site, 75 of each, feeding the
+       M9 straps of its net that pass under it
+
+The first plan had six pairs of sites 155 um apart. That pitch dropped far more than the
+top's 2.0% share on M9, which is thin, so the sites follow a checkerboard at about 30 um;
+the grid stage writes them for the sign-off's power sources.
 
 The SRAMs are taken at 1.5 mW per ``sram_256x64`` and 0.8 mW per ``sram_256x32``. That is
 15 mW in each channel (21 mA at 0.7 V), 1.6 mW in the scheduler and 61.6 mW for all 42.
