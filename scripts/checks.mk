@@ -4,7 +4,9 @@ CHECKS_BUILD := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_FILES = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v))
 PYTHON ?= python3
-CHECK_TIMEOUT := 300
+# The routed top's netlist, with its hold cells, took 4 minutes to build and
+# shift on a loaded machine, and timed out at 5
+CHECK_TIMEOUT := 900
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
 
