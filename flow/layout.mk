@@ -72,7 +72,7 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level_rules,$(level))))
 
-.PHONY: layout layout-check layout-check-fails layout-pictures FORCE
+.PHONY: layout layout-check layout-check-fails layout-pictures route-pictures FORCE
 FORCE:
 
 layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
@@ -90,12 +90,19 @@ layout-check-fails: $(LAYOUT_BUILD)/rac_channel/placed.def
 	  --build $(LAYOUT_BUILD) --def $(LAYOUT_BUILD)/rac_channel/placed.def
 
 # The top is drawn 3600 pixels wide, since the viewer leaves out cells that
-# come out smaller than about a pixel
+# come out smaller than about a pixel. The routed top shows its signal wires,
+# which need no more than half that.
+layout_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
+  BUILD_DIR=$(LAYOUT_BUILD)/$(1) PICTURE_DEF=$(2).def PICTURE=$(LAYOUT_BUILD)/$(1)/$(3).png \
+  PICTURE_ROUTED=$(if $(filter final,$(2)),1,0) PICTURE_WIDTH=$(if $(filter final,$(2)),1800,$(if $(filter rac_top,$(1)),3600,900)) \
+  $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$(1)/picture_$(3).log 2>&1
+
 layout-pictures: $(LAYOUT_BUILD)/rac_top/placed.def $(LAYOUT_BUILD)/rac_channel/placed.def
-	$(foreach level,rac_top rac_channel,QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(level) \
-	  BUILD_DIR=$(LAYOUT_BUILD)/$(level) PICTURE=$(LAYOUT_BUILD)/$(level)/placed.png \
-	  PICTURE_WIDTH=$(if $(filter rac_top,$(level)),3600,900) \
-	  $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_BUILD)/$(level)/picture.log 2>&1 &&) true
+	$(call layout_picture,rac_top,placed,placed)
+	$(call layout_picture,rac_channel,placed,placed)
+
+route-pictures: $(LAYOUT_BUILD)/rac_top/final.def
+	$(call layout_picture,rac_top,final,routed)
 
 # The equivalence check takes the last netlist of the flow, the routed one
 $(foreach level,$(LAYOUT_LEVELS),$(eval NETLIST_$(level) ?= $(LAYOUT_BUILD)/$(level)/final.v))

@@ -1,4 +1,5 @@
-# Picture of a placed level: LEVEL, BUILD_DIR and PICTURE come from the caller
+# Picture of a placed or routed level: LEVEL, BUILD_DIR, PICTURE and PICTURE_DEF
+# come from the caller
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -15,15 +16,18 @@ switch $level {
     read_lef $build_dir/../rac_sched/rac_sched.lef
   }
 }
-read_def $build_dir/placed.def
+read_def $build_dir/$::env(PICTURE_DEF)
 
-# Cells and macros without the grid, tracks and rows
+# Cells and macros without the grid, tracks and rows, or the routed
+# signal wires without the power layers above them
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  set hidden {M8 M9 V7 V8}
+} else {
+  set hidden {M1 M2 M3 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+}
 set options {}
-foreach option {{Layers/M1 false} {Layers/M2 false} {Layers/M3 false} {Layers/M5 false}
-                {Layers/M6 false} {Layers/M8 false} {Layers/M9 false} {Layers/V1 false}
-                {Layers/V2 false} {Layers/V3 false} {Layers/V4 false} {Layers/V5 false}
-                {Layers/V6 false} {Layers/V7 false} {Layers/V8 false}} {
-  lappend options -display_option $option
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
 }
 # Only the top's partitions are large enough to carry their names
 if {$level ne "rac_top"} {
