@@ -80,6 +80,54 @@ name = "line_*"
 modes = ["shift"]
 output_ns = [0.0, 0.305]
 
+# HTRANS[0] tells SEQ from NONSEQ and BUSY from IDLE. The slave takes every
+# transfer alike and ignores BUSY as it does IDLE, so bit 1 is enough.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "single transfers and bursts are handled alike, so only HTRANS[1] (a transfer, NONSEQ or SEQ) is read"
+
+# Crossings between fabric_clk and clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.access_req", "u_cdc.access_ack", "u_cdc.event_req", "u_cdc.event_ack", "u_cdc.pending", "u_cdc.cal_complete", "u_swap.q[1]", "u_timer.hold", "u_timer.locked", "u_timer.slip"]
+reason = "four-phase request and acknowledge of the register access and of the interrupt events, and the main domain's status levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_main.meta", "u_reset_sync.u_main.rst_out_n"]
+reason = "asserted at once and released through the main domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_reset_sync.u_fabric.meta", "u_reset_sync.u_fabric.rst_out_n"]
+reason = "asserted at once and released through the fabric domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_main.rst_out_n"]
+reason = "the main domain's reset reaches the fabric domain through a reset synchronizer of its own, so that a register access gets ERROR while the main domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.payload_addr", "u_cdc.payload_write", "u_cdc.payload_wdata", "u_cdc.payload_cfg"]
+reason = "the access payload is loaded before the request rises and held until the acknowledge is seen; the main side copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.resp_rdata", "u_cdc.resp_error"]
+reason = "the response is loaded before the acknowledge rises and held until the request falls; the fabric side copies it on the synchronized acknowledge"
+
+# In the functional mode scan_en is 0, so no flop selects its scan input and
+# the tester holds the scan pins; shift mode times them
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are held by the tester and selected by no flop while scan_en is 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
