@@ -84,10 +84,13 @@ layout-check: layout
 	    --build $(LAYOUT_BUILD) --def $(LAYOUT_BUILD)/$$level/placed.def || status=1; \
 	done; exit $$status
 
-# The check must reject a placed channel that breaks its targets
-layout-check-fails: $(LAYOUT_BUILD)/rac_channel/placed.def
+# The check must reject a placed channel and a placed top that break their
+# targets
+layout-check-fails: $(LAYOUT_BUILD)/rac_channel/placed.def $(LAYOUT_BUILD)/rac_top/placed.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_layout.py --selftest --level rac_channel \
 	  --build $(LAYOUT_BUILD) --def $(LAYOUT_BUILD)/rac_channel/placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_layout.py --selftest --level rac_top \
+	  --build $(LAYOUT_BUILD) --def $(LAYOUT_BUILD)/rac_top/placed.def
 
 # The top is drawn 3600 pixels wide, since the viewer leaves out cells that
 # come out smaller than about a pixel. The routed top shows its signal wires,

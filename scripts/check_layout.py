@@ -613,6 +613,32 @@ def check_chains(report, design, masters, settings, targets):
     report.note(f"scan_en tree: {depth} levels, widest net {widest}")
 
 
+def check_partition_ports(report, design, masters):
+    """A client port, which has no buffer of the top's own, must run to
+    exactly one partition pin, where the partition's own port buffer stands."""
+    port_net = {}
+    for candidate, terminals in design["nets"].items():
+        for component, pin_name in terminals:
+            if component == "PIN":
+                port_net[pin_name] = candidate
+    direct = 0
+    for name, pin in sorted(design["pins"].items()):
+        net = port_net.get(name)
+        if pin["special"] or net is None or not plain(name).startswith("client"):
+            continue
+        others = [(component, pin_name) for component, pin_name in design["nets"][net] if component != "PIN"]
+        blocks = [terminal for terminal in others
+                  if masters.get(design["components"][terminal[0]]["master"], {}).get("class", "").startswith("BLOCK")]
+        if not blocks:
+            continue
+        if len(others) != 1:
+            loads = ", ".join(f"{plain(component)}/{pin_name}" for component, pin_name in others[:4])
+            report.fail("partition ports", f"{plain(name)} meets a partition pin and {len(others) - 1} more pins: {loads}")
+            continue
+        direct += 1
+    report.note(f"{direct} client ports run straight to one partition pin each")
+
+
 def check(level, design, masters, settings):
     targets = TARGETS[level]
     report = Report(level)
@@ -622,6 +648,7 @@ def check(level, design, masters, settings):
     check_keepouts(report, design, masters, settings, boxes)
     if level == "rac_top":
         check_partitions(report, boxes, settings, design["die"][1])
+        check_partition_ports(report, design, masters)
     else:
         check_sram_pairs(report, boxes, settings)
     check_pins(report, design, masters, settings, targets)
@@ -632,6 +659,9 @@ def check(level, design, masters, settings):
 
 # Faults that the check must find, one at a time, on a copy of a good design
 def faults(level, design, masters, settings):
+    if level == "rac_top":
+        yield from top_faults(design, masters)
+        return
     boxes = macro_boxes(design, masters)
     macro = sorted(boxes)[0]
     yield "turned macro", lambda d: d["components"][macro].update(orient="FS")
@@ -653,6 +683,16 @@ def faults(level, design, masters, settings):
                 if masters[c["master"]]["class"] == "CORE" and c["placed"])
     box = boxes[macro]
     yield "cell in a keep-out", lambda d: d["components"][cell].update(x=box[0] - 0.2, y=box[1])
+
+
+def top_faults(design, masters):
+    port = next(name for name, pin in sorted(design["pins"].items())
+                if not pin["special"] and plain(name).startswith("client0_data["))
+    gate = next(name for name, c in sorted(design["components"].items())
+                if c["master"].startswith("NAND2"))
+    yield "client port into top logic", lambda d: d["nets"].update(
+        {net: terms + [(gate, "A")] for net, terms in d["nets"].items()
+         if ("PIN", port) in terms})
 
 
 def main():
