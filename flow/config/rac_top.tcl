@@ -60,8 +60,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set top_extra_length -100.0
 
-# Balancing delay cells in front of early partition pins and taps, about
-# 23 ps each at SS
+# Balancing delay cells in front of early partition pins and taps. A cell
+# with its wire takes about 29 ps at SS on the routed top; a step of 23 ps
+# moved branches that lay 12 ps from the common time by 29 ps the other way.
 set balance_buffer BUFx2_ASAP7_75t_R
-set balance_step 23.0
+set balance_step 29.0
 set balance_rounds 10
