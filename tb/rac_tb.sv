@@ -318,6 +318,36 @@ module rac_tb;
     return id;
   endfunction
 
+  // Channel 3 owns every quarter of entries 0 to 85, four requests an entry against the one
+  // that goes out, so it owes more than the 251 that the scheduler keeps. It then owns quarter
+  // 0 of entries 86 to 99, whose words must still be late. Channel 2 owns quarters 1 to 3 of
+  // entries 176 to 251 and still owes about 150 requests when the next superframe starts.
+  // Channels 0 and 1 own one quarter an entry in between and stay on time.
+  function automatic int do_build_backlog(string name);
+    int id;
+    id = new_config(name);
+    cfg_fec[id] = {16'd0, 7'd0, 9'(SF_CYCLES)};
+    cfg_chan[id][0] = {1'b1, 1'b0, 14'(90 * SLOTS / 2), 8'd0, 8'd90};
+    cfg_chan[id][1] = {1'b1, 1'b0, 14'(90 * SLOTS * 3 / 4), 8'd0, 8'd90};
+    cfg_chan[id][2] = {1'b1, 1'b0, 14'(228 * SLOTS / 4), 8'd0, 8'd228};
+    cfg_chan[id][3] = {1'b1, 1'b0, 14'(MAX_WORDS * SLOTS / 2), 8'd0, 8'(MAX_WORDS)};
+    for (int e = 0; e < SF_CYCLES; e++) begin
+      if (e < 86) cfg_cal[id][e] = 32'h0303_0303;
+      else if (e < 100) cfg_cal[id][e] = 32'hFE00_0103;
+      else if (e < 176) cfg_cal[id][e] = 32'hFE00_01FE;
+      else if (e < 252) cfg_cal[id][e] = 32'h0202_02FE;
+      else cfg_cal[id][e] = 32'hFFFF_FFFF;
+    end
+    analyse_config(id);
+    return id;
+  endfunction
+
+  // Channel k takes one more quarter, on top of what the configuration gives it
+  function automatic void do_set_owner(int id, int entry, int quarter, int k);
+    cfg_cal[id][entry][8 * quarter +: 8] = 8'(k);
+    analyse_config(id);
+  endfunction
+
   // Superframe timeline, as the timer must follow it
   longint sync_next;
   int sync_period;
@@ -1241,6 +1271,8 @@ module rac_tb;
   localparam int SERVICE_IRQ = 8;
   localparam int SERVICE_MAIN_RESET = 9;
   localparam int SERVICE_BURSTS = 10;
+  localparam int SERVICE_BACKLOG = 11;
+  localparam int SERVICE_OWNER = 12;
 
   int service_requests;
   int service_served;
@@ -1250,6 +1282,7 @@ module rac_tb;
   int service_last;
   string service_text;
   int service_result;
+  int service_channel;
   int build_c [CHANNELS];
   int build_n [CHANNELS];
   bit build_enable [CHANNELS];
@@ -1273,6 +1306,8 @@ module rac_tb;
         SERVICE_LOAD: service_result = do_load_case(service_text);
         SERVICE_BUILD: service_result = do_build_config(service_text, service_first, service_last, build_c, build_n, build_enable);
         SERVICE_BURSTS: service_result = do_build_bursts(service_text, service_first);
+        SERVICE_BACKLOG: service_result = do_build_backlog(service_text);
+        SERVICE_OWNER: do_set_owner(service_id, service_first, service_last, service_channel);
         SERVICE_PROGRAM: do_program_config(service_id, service_first, service_last);
         SERVICE_COMMIT: do_commit(service_id, service_first);
         SERVICE_WAIT_SWAP: do_wait_swap(service_id);
@@ -1308,6 +1343,16 @@ module rac_tb;
   task automatic build_bursts(input string name, input int c, output int id);
     service(SERVICE_BURSTS, 0, c, 0, name);
     id = service_result;
+  endtask
+
+  task automatic build_backlog(input string name, output int id);
+    service(SERVICE_BACKLOG, 0, 0, 0, name);
+    id = service_result;
+  endtask
+
+  task automatic set_owner(input int id, input int entry, input int quarter, input int k);
+    service_channel = k;
+    service(SERVICE_OWNER, id, entry, quarter);
   endtask
 
   task automatic program_config(input int id, input int first = 0, input int last = SF_CYCLES - 1);
@@ -1490,6 +1535,10 @@ module rac_tb;
   task automatic run_window();
     int first;
     int second;
+    int third;
+    int c [CHANNELS];
+    int n [CHANNELS];
+    bit enable [CHANNELS];
     load_case("window_a", first);
     load_case("window_b", second);
     cfg_after[second] = first;
@@ -1499,6 +1548,21 @@ module rac_tb;
     wait_swap(second);
     wait_line_runs(second, cfg_crc_superframes[second]);
     check_counters("after the window change");
+
+    // Sparse patterns, where a data slot late in the word has few data slots before it and
+    // a stuff slot sits among data of the same rows. Channel 0 gets a quarter past its N.
+    n = '{200, 120, 160, 90};
+    c = '{1341, 311, 2930, 608};
+    enable = '{1, 1, 1, 1};
+    build_config("sparse", 32, 2, c, n, enable, third);
+    set_owner(third, 228, 1, 0);
+    if (!cfg_mismatch[third][0]) fail("bench: sparse gives channel 0 its N");
+    program_config(third);
+    commit(third);
+    wait_swap(third);
+    wait_line_runs(third, 3);
+    check_counters("after the sparse patterns");
+    if (events_logged(12) == 0) fail("sparse: no N mismatch of channel 0 was counted");
   endtask
 
   task automatic run_calendar();
@@ -1518,6 +1582,14 @@ module rac_tb;
           fail($sformatf("%s: no N mismatch of channel %0d was counted", names[i], k));
       if (cfg_rule[id] && events_logged(16) == 0) fail($sformatf("%s broke the rule but no superframe was counted", names[i]));
     end
+
+    // Backlogs past the owed requests that the scheduler keeps, and a stream start that waits
+    // behind about 150 of them. Late words come faster than the one a cycle that ev_late can
+    // report, so the counters trail the line and only the line is checked.
+    build_backlog("backlog", id);
+    main_reset_pulse(20);
+    bring_up(id);
+    wait_line_runs(id, 3);
 
     // Late counters up to saturation. A channel counts at most one late word a cycle, so
     // 65,535 take about 280 superframes. The margin covers words still queued for a counter.
