@@ -40,7 +40,7 @@ own_files_signoff = $(BUILD)/signoff/$(1)/layout/final.v \
 own_files_flow = $(BUILD)/$(1)/final.v $(foreach corner,$(OWN_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef)
 own_files_own = $(OWN_BUILD)/views/$(1)/netlist.v $(OWN_BUILD)/views/$(1)/parasitics.spef \
   $(OWN_BUILD)/views/$(1)/parasitics.spef
-own_missing = $(foreach level,$(OWN_LEVELS),$(filter-out $(wildcard $(call own_files_$(1),$(level))),$(call own_files_$(1),$(level))))
+own_missing = $(strip $(foreach level,$(OWN_LEVELS),$(filter-out $(wildcard $(call own_files_$(1),$(level))),$(call own_files_$(1),$(level)))))
 own_source := $(if $(filter auto,$(OWN_PARASITICS)),$(firstword \
   $(foreach source,signoff flow,$(if $(call own_missing,$(source)),,$(source))) own),$(OWN_PARASITICS))
 
