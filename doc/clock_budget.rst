@@ -67,8 +67,9 @@ clock nets are routed again before the last timing repair.
 Measured figures
 ----------------
 
-All figures are the flow's own, from ``make route route-rac_top`` at commit b0a1172, on extracted wires after
-each level's ``5_eco`` stage (``build/LEVEL/5_eco.log``, lines starting ``after clock``).
+All figures are the flow's own, from ``make route route-rac_top`` on extracted wires after
+each level's ``5_eco`` stage (``build/LEVEL/5_eco.log``, lines starting ``after clock``),
+the partitions at commit b0a1172 and the top at commit 4c5bb1f.
 The SRAM clock pins are estimates, because the kit's SRAM models have one typical view
 for every corner. Times are in ps: first / mean / last.
 
@@ -115,50 +116,50 @@ its flops through the view:
      - Pin at FF
      - Flops at FF
    * - ``u_channel0``
-     - 275.6 to 314.9
-     - 516.6 / 553.1 / 589.6
-     - 166.9 to 191.3
-     - 302.8 / 326.6 / 350.5
+     - 275.8 to 315.1
+     - 516.7 / 553.2 / 589.7
+     - 167.0 to 191.5
+     - 302.9 / 326.7 / 350.6
    * - ``u_channel1``
-     - 278.6 to 317.5
-     - 519.5 / 555.9 / 592.3
-     - 169.1 to 193.3
-     - 305.0 / 328.7 / 352.4
+     - 278.7 to 317.7
+     - 519.7 / 556.1 / 592.4
+     - 169.2 to 193.4
+     - 305.1 / 328.8 / 352.5
    * - ``u_sched``
-     - 307.1 to 349.0
-     - 517.8 / 557.4 / 596.9
-     - 187.7 to 214.2
-     - 302.9 / 331.0 / 359.1
+     - 307.3 to 349.2
+     - 518.0 / 557.6 / 597.1
+     - 187.8 to 214.3
+     - 303.0 / 331.1 / 359.3
    * - ``u_channel2``
-     - 295.8 to 338.5
-     - 536.3 / 574.5 / 612.8
-     - 174.7 to 199.6
-     - 310.4 / 334.5 / 358.5
+     - 269.2 to 305.7
+     - 510.0 / 545.1 / 580.3
+     - 162.5 to 185.0
+     - 298.3 / 321.2 / 344.1
    * - ``u_channel3``
-     - 264.5 to 300.5
-     - 505.1 / 539.9 / 574.8
-     - 158.0 to 180.2
-     - 293.6 / 316.3 / 339.1
+     - 290.8 to 332.8
+     - 530.9 / 568.9 / 606.8
+     - 170.0 to 194.4
+     - 305.5 / 329.3 / 353.1
    * - Top flops by ``u_channel0``
      -
-     - 551.6 / 552.1 / 553.0
+     - 551.8 / 552.3 / 553.1
      -
-     - 318.3 / 318.6 / 319.0
+     - 318.4 / 318.7 / 319.1
    * - Top flops by ``u_channel1``
      -
-     - 547.6 / 552.6 / 555.1
+     - 547.6 / 552.6 / 555.2
      -
      - 306.7 / 310.8 / 313.9
    * - Top flops by ``u_sched``
      -
-     - 547.7 / 556.1 / 565.1
+     - 547.6 / 556.0 / 565.1
      -
-     - 303.0 / 312.1 / 323.1
+     - 302.9 / 312.1 / 323.1
    * - Top flops by ``u_channel2``
      -
-     - 559.9 / 564.5 / 570.6
+     - 559.8 / 564.4 / 570.5
      -
-     - 303.6 / 309.9 / 316.9
+     - 303.6 / 309.9 / 316.8
 
 .. list-table::
    :header-rows: 1
@@ -168,25 +169,24 @@ its flops through the view:
      - FF
      - Limit
    * - Latest flop
-     - 612.8 ps (``u_channel2``)
-     - 359.1 ps
+     - 606.8 ps (``u_channel3``)
+     - 359.3 ps
      - 640 ps: met
    * - Skew across the hierarchy
-     - 107.7 ps
-     - 65.5 ps
+     - 96.8 ps
+     - 61.0 ps
      - 120 ps: met
    * - Spread of the group means
-     - 34.6 ps
-     - 24.5 ps
+     - 23.7 ps
+     - 21.3 ps
      -
    * - Delay cells
      - 17
      -
      -
 
-The means are 34.6 ps apart at SS because the last balancing step, on extracted wires,
-takes whole delay cells of about 23 ps, and ``u_channel2`` and ``u_channel3`` lie about
-17 ps on either side of the common time. The spread at global route was 23.4 ps.
+The group means lie within 23.7 ps at SS, less than one delay cell (about 29 ps with its
+wire on the routed top), which is as close as whole cells can set them.
 
 The project's flat clock report (``make own-checks``, clock items) judges the same limits
 on the flat design with every copy's parasitics, and the port pairs against the 40 ps

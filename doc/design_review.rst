@@ -14,19 +14,25 @@ check. The RTL's assertions are compiled into every run. In ``chan_buffer`` each
 follows its request by two cycles and no SRAM is read and written in one cycle. In
 ``sched_request`` each return comes 6 cycles after its request and no return buffer
 overflows. In ``rac_top``, ``commit`` and ``sf_start`` reach all five partitions in the
-same cycle. The sign-off coverage check passed on the RTL of commit 41e8ace, with 98.6% of
-lines and 96.7% of branches. At commit 956075d its mutant check caught 30 of 30 mutants,
-and 19 of 20 in control logic. The survivor changes ``ahb_hrdata`` only in an ERROR
-response, where AHB-Lite leaves the data undefined.
+same cycle.
 
-Every level has been synthesized and placed on the planned floorplan, and the placed
-netlists were proved equivalent to the RTL at commit aed930c (``make equiv-LEVEL``). The
-floorplan and scan check (``make layout-check``), the scan shift simulation of all 44
-chains (``make scan-shift``) and the four-state reset simulation (``make four-state``)
-passed at commit 6007896, and each was seen to fail on a bad input. There is no clock
-tree, routing or flat timing yet, and the skew and clock-budget script is not written, so
-the findings that depend on them are still open. Problems that the runs found by
-themselves are described in the run records in ``runs/``.
+The whole sign-off runs of the routed partitions (run record "Whole sign-off of every
+level", commit b0a1172) passed coverage with 99.4% of lines and 99.4% of branches in the
+channel and 100% and 96.4% in the scheduler. Their mutant checks caught 27 of 30 and 20
+of 20 in control logic in the channel, and 26 of 30 and 19 of 20 in the scheduler. Six of
+the survivors changed behaviour that no run reached, and ``+test=window`` (a sparse
+configuration) and ``+test=calendar`` (a backlog past the requests that the scheduler
+keeps) now catch them. The other two change the scheduler's sequencer only before the
+first calendar swap after a reset, when every entry reads as parity and owns nothing, so
+no port or register sees them.
+
+Every level is routed with its clock tree, repaired on extracted wires and streamed to
+GDS (commit 4c5bb1f). The routed netlists are proved equivalent to the RTL by the
+sign-off's equivalence check, and the floorplan and scan check (``make layout-check``),
+the scan shift simulation of all 44 chains of the routed top (``make scan-shift``) and the
+four-state reset simulation (``make four-state``) pass; each was seen to fail on a bad
+input. Problems that the runs found by themselves are described in the run records in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -118,17 +124,21 @@ themselves are described in the run records in ``runs/``.
        2.3 um strip north of ``u_channel1``, not in the corridor. Obstructions now keep
        east-west top wires out of that strip, and the top's global and detailed routes
        have no overflow and no violations (run record "Top clock tree and routing",
-       commit f5a4f51). Passes.
+       commit f5a4f51). On the derived outline (36 um corridor, commit 4c5bb1f) global
+       routing leaves 3 overflowing tracks, detailed routing ends with no violations, and
+       the sign-off's routing check passes. Passes.
    * - R8
      - The pin of ``line_data[0]`` is about 185 um from the scheduler. Of the 352.9 ps
        that the output delay leaves, the partition keeps 237.3 ps, and 116 ps remain for a
        wire that needs 124 to 153 ps when repeated.
      - High
      - The line word is registered again in a top station beside its pins.
-     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. The top
-       is routed on the partitions' timing views (commit f5a4f51), and its worst setup
-       paths are the far return and configuration stations, not the line word. Flat
-       timing with every level extracted has not been run on the routed top. Open.
+     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. The
+       top's sign-off slack check passes on the partitions' views (commit 4c5bb1f). Flat
+       timing with the sign-off's parasitics of every level (``make own-checks``) misses
+       by 7.9 ps at ``line_data[844]``, whose station drives the pin through a hold cell,
+       and the next worst bit has +0.5 ps. The station beside the pins carries the
+       distance, as planned. Open until the flat miss is repaired.
    * - R9
      - Ten SRAMs in one row take 167.2 um of a 173 um channel and leave about 1 um per pin
        alley, where the SRAM input buffers need at least 4 um.
@@ -148,10 +158,10 @@ themselves are described in the run records in ``runs/``.
      - SRAM clock pins are on the flop figure, and the SRAM input hold is met with hold
        buffers (about 90 um2 per channel).
      - The clock report (``make own-clock-report``) and sign-off's hold at FF on each
-       partition. SRAM clock pins sit within 11 ps of the flops' mean (channel 307.0
-       against 296.2 ps at SS), skew is 29.9 ps in the channel and 22.6 ps in the
-       scheduler, and sign-off's slack check passes with hold +9.3 and +7.1 ps at FF
-       (commit 3836399). Passes.
+       partition. SRAM clock pins sit within 9 ps of the flops' mean (channel 282.1
+       against 273.3 ps at SS, estimates), skew is 22.7 ps in the channel and 23.6 ps in
+       the scheduler, and the whole sign-off passes with hold +10.0 and +9.5 ps at FF
+       (commit b0a1172). Passes.
    * - R11
      - The channel outline of 173 x 127 um gave 7,800 / (21,971 - 7,022) = 52%
        utilization, not 58%.
@@ -159,8 +169,10 @@ themselves are described in the run records in ``runs/``.
      - Outlines of 175 x 117 um (channel) and 135 x 117 um (scheduler), to be derived
        again from the first synthesis. The first placement gave 178.5 x 109.1 um and
        92.8 x 109.1 um.
-     - The floorplan and scan check holds utilization to 58% and 56% within 3 points. It
-       passes with 59.5% in the channel and 56.9% in the scheduler (commit aed930c).
+     - The floorplan and scan check holds utilization to 58% and 56% within 3 points. On
+       the outline derived at RTL freeze (179.6 x 110.2 um and 93.3 x 110.2 um) it passes
+       with 58.8% in the channel and 56.6% in the scheduler (run record "RTL freeze and
+       the derived outline", commit b0a1172). Passes.
    * - S1
      - A reset of one domain while a commit is pending. (a) A main reset clears the staged
        commit, the swap never comes, and a pending bit kept in the fabric domain refuses
@@ -262,8 +274,10 @@ themselves are described in the run records in ``runs/``.
      - Low
      - None needed. The scheduler routes only to M6, and the first trunk buffer is placed
        in the corridor below the pin. The 17 fF is stated as part of the pin load.
-     - The skew and clock-budget script on the top. Not run, because the script is not
-       written and the top has no clock tree yet.
+     - The clock budget document and the clock report on the flat top. The M7 wire over
+       the scheduler drives the root buffer in the corridor, and the latest flop is clocked
+       606.8 ps after the pin at SS through the views, 628.8 ps at an SRAM pin flat
+       (estimate), inside 640 ps (commit 4c5bb1f). Passes.
    * - A4
      - The kit's SRAM timing models are typical only (0.7 V, 25 C, a flat 50 ps hold).
        Setup at SS and hold at FF into and out of the 42 SRAMs are therefore estimates,
@@ -282,8 +296,8 @@ themselves are described in the run records in ``runs/``.
        plain channels. The 92.8 um scheduler uses both, with the far returns on its west
        and east edges.
      - The floorplan and scan check holds the pin sides and passes on the placed scheduler
-       (commit aed930c). Routing is open, because the flow has no global route yet and a
-       trial global route left 1 overflowing track in the scheduler.
+       (commit aed930c). The routed scheduler has no router violations and passes the
+       whole sign-off, routing, DRC and LVS included (commit b0a1172). Passes.
    * - A6
      - The top's hold-buffer limit is 7% of about 2,600 um2, about 180 um2 or 3,100 of the
        smallest hold buffers. About 2,300 station hops have short wires (the plain
@@ -294,6 +308,7 @@ themselves are described in the run records in ``runs/``.
      - Hold the port registers to the 40 ps aim, clock each station from the trunk branch
        of its neighbouring partition, and check the top's hold-buffer area at its first
        clock tree.
-     - The skew and clock-budget script on the top, and the hold-buffer limit in the top's
-       sign-off. Not run, because the script is not written and the top has no clock tree
-       yet.
+     - The clock report and the hold-buffer check on the routed top (commit 4c5bb1f). The
+       port registers lie within 27.1 ps of their stations at SS and 29.6 ps at FF, inside
+       the 40 ps aim, but the top's hold cells take 10.21% of its cell area (6,300 cells),
+       over the 7% limit. Open (``hold_buffers_rac_top``).

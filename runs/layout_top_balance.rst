@@ -87,3 +87,33 @@ repairs on extracted wires before fill (channel +15.2 ps setup at SS, +10.2 ps h
 FF; scheduler +3.0 ps and +9.4 ps). Their new views gave the top 0.02 ps of setup and
 9.25 ps of hold. The top's hold cells rose to 9.0% of its cell area, against 7%, on the
 station-to-station paths of the top; that item stays open.
+
+Balance step
+------------
+
+The first whole sign-off of the top found three client inputs of ``u_channel2`` short of
+hold at FF by up to 0.73 ps, where the flow had read +7.7 ps. The last balancing step had
+taken ``u_channel2``, 12 ps early, and ``u_channel3``, 12 ps late, as more than half a
+delay cell off the common time and moved each by one cell. A BUFx2 with its wire takes
+about 29 ps at SS on the routed top, not the 23 ps that the step assumed, so both ended
+17 ps past the common time on the other side, and ``u_channel2`` late enough to eat the
+hold margin of its client inputs. With a step of 29 ps neither moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance step
+     - Latest flop (SS)
+     - Means within (SS)
+     - Setup at SS
+     - Hold at FF
+   * - 23 ps (commit b0a1172)
+     - 612.8 ps
+     - 34.6 ps
+     - +4.0 ps
+     - +7.7 ps (sign-off: -0.73 ps)
+   * - 29 ps (commit 4c5bb1f)
+     - 606.8 ps
+     - 23.7 ps
+     - +5.0 ps
+     - +12.9 ps

@@ -37,3 +37,4 @@ rtl_freeze,rac_channel,global route,7.8,0.0,10.0,2,n/a,7420,b0a1172
 rtl_freeze,rac_channel,eco,15.2,0.0,10.2,n/a,0,7668,b0a1172
 rtl_freeze,rac_sched,eco,2.8,0.0,10.1,5,0,5653,b0a1172
 rtl_freeze,rac_top,eco,4.0,0.0,7.7,3,0,3857,b0a1172
+layout_top_balance (balance step 29 ps),rac_top,eco,5.0,0.0,12.9,3,0,3857,4c5bb1f
