@@ -13,9 +13,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set block [ord::get_db_block]
 
 # Port buffers
-# Every input that meets logic gets a buffer of its own. Inputs that go
-# straight into a partition are left alone, since there are no rows above
-# the partitions, where their pins meet the die edge.
+# Every input that meets logic gets a buffer of its own, the reset pins'
+# asynchronous clears included. Inputs that go straight into a partition are
+# left alone, since there are no rows above the partitions, where their pins
+# meet the die edge.
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set net [[$block findBTerm [get_name $port]] getNet]
@@ -29,7 +30,7 @@ foreach port [get_ports -filter "direction == input"] {
     }
     set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
     if {[$iterm isInputSignal] && $cell ne "" && ![get_property [lindex $cell 0] is_buffer]
-        && ![get_property [lindex $cell 0] is_inverter] && ![get_property [lindex $cell 0] is_sequential]} {
+        && ![get_property [lindex $cell 0] is_inverter]} {
       set logic 1
     }
   }
