@@ -69,7 +69,7 @@ Measured figures
 
 All figures are the flow's own, from ``make route route-rac_top`` on extracted wires after
 each level's ``5_eco`` stage (``build/LEVEL/5_eco.log``, lines starting ``after clock``),
-the partitions at commit b0a1172 and the top at commit 4c5bb1f.
+the partitions at commit b0a1172 and the top at commit abedc2b.
 The SRAM clock pins are estimates, because the kit's SRAM models have one typical view
 for every corner. Times are in ps: first / mean / last.
 
@@ -116,50 +116,50 @@ its flops through the view:
      - Pin at FF
      - Flops at FF
    * - ``u_channel0``
-     - 275.8 to 315.1
-     - 516.7 / 553.2 / 589.7
-     - 167.0 to 191.5
-     - 302.9 / 326.7 / 350.6
+     - 288.2 to 329.2
+     - 529.3 / 566.6 / 604.0
+     - 176.1 to 201.8
+     - 312.1 / 336.6 / 361.0
    * - ``u_channel1``
-     - 278.7 to 317.7
-     - 519.7 / 556.1 / 592.4
-     - 169.2 to 193.4
-     - 305.1 / 328.8 / 352.5
+     - 293.4 to 334.3
+     - 534.4 / 571.8 / 609.2
+     - 180.3 to 205.9
+     - 316.3 / 340.7 / 365.1
    * - ``u_sched``
-     - 307.3 to 349.2
-     - 518.0 / 557.6 / 597.1
-     - 187.8 to 214.3
-     - 303.0 / 331.1 / 359.3
+     - 320.2 to 364.0
+     - 531.0 / 571.6 / 612.1
+     - 199.2 to 226.8
+     - 314.4 / 343.2 / 371.9
    * - ``u_channel2``
-     - 269.2 to 305.7
-     - 510.0 / 545.1 / 580.3
-     - 162.5 to 185.0
-     - 298.3 / 321.2 / 344.1
+     - 280.9 to 318.6
+     - 521.9 / 557.6 / 593.3
+     - 170.7 to 194.3
+     - 306.6 / 330.0 / 353.4
    * - ``u_channel3``
-     - 290.8 to 332.8
-     - 530.9 / 568.9 / 606.8
-     - 170.0 to 194.4
-     - 305.5 / 329.3 / 353.1
+     - 296.9 to 339.4
+     - 537.1 / 575.3 / 613.4
+     - 173.6 to 198.4
+     - 309.1 / 333.1 / 357.1
    * - Top flops by ``u_channel0``
      -
-     - 551.8 / 552.3 / 553.1
+     - 565.4 / 565.5 / 565.5
      -
-     - 318.4 / 318.7 / 319.1
+     - 328.2 / 328.6 / 328.8
    * - Top flops by ``u_channel1``
      -
-     - 547.6 / 552.6 / 555.2
+     - 552.9 / 558.2 / 562.0
      -
-     - 306.7 / 310.8 / 313.9
+     - 312.2 / 316.4 / 320.0
    * - Top flops by ``u_sched``
      -
-     - 547.6 / 556.0 / 565.1
+     - 551.6 / 560.8 / 570.1
      -
-     - 302.9 / 312.1 / 323.1
+     - 307.0 / 316.4 / 327.6
    * - Top flops by ``u_channel2``
      -
-     - 559.8 / 564.4 / 570.5
+     - 559.2 / 562.8 / 568.1
      -
-     - 303.6 / 309.9 / 316.8
+     - 305.4 / 310.3 / 316.2
 
 .. list-table::
    :header-rows: 1
@@ -169,24 +169,26 @@ its flops through the view:
      - FF
      - Limit
    * - Latest flop
-     - 606.8 ps (``u_channel3``)
-     - 359.3 ps
+     - 613.4 ps (``u_channel3``)
+     - 371.9 ps
      - 640 ps: met
    * - Skew across the hierarchy
-     - 96.8 ps
-     - 61.0 ps
+     - 91.5 ps
+     - 66.5 ps
      - 120 ps: met
    * - Spread of the group means
-     - 23.7 ps
-     - 21.3 ps
+     - 17.7 ps
+     - 32.9 ps
      -
    * - Delay cells
      - 17
      -
      -
 
-The group means lie within 23.7 ps at SS, less than one delay cell (about 29 ps with its
-wire on the routed top), which is as close as whole cells can set them.
+The group means lie within 17.7 ps at SS, less than one delay cell (about 29 ps with its
+wire on the routed top), which is as close as whole cells can set them. The balance is
+set at SS; at FF the trunk's share of each branch is smaller, and the means spread to
+32.9 ps.
 
 The project's flat clock report (``make own-checks``, clock items) judges the same limits
 on the flat design with every copy's parasitics, and the port pairs against the 40 ps

@@ -27,7 +27,7 @@ first calendar swap after a reset, when every entry reads as parity and owns not
 no port or register sees them.
 
 Every level is routed with its clock tree, repaired on extracted wires and streamed to
-GDS (commit 4c5bb1f). The routed netlists are proved equivalent to the RTL by the
+GDS (commit abedc2b). The routed netlists are proved equivalent to the RTL by the
 sign-off's equivalence check, and the floorplan and scan check (``make layout-check``),
 the scan shift simulation of all 44 chains of the routed top (``make scan-shift``) and the
 four-state reset simulation (``make four-state``) pass; each was seen to fail on a bad
@@ -124,8 +124,8 @@ input. Problems that the runs found by themselves are described in the run recor
        2.3 um strip north of ``u_channel1``, not in the corridor. Obstructions now keep
        east-west top wires out of that strip, and the top's global and detailed routes
        have no overflow and no violations (run record "Top clock tree and routing",
-       commit f5a4f51). On the derived outline (36 um corridor, commit 4c5bb1f) global
-       routing leaves 3 overflowing tracks, detailed routing ends with no violations, and
+       commit f5a4f51). On the derived outline (36 um corridor, commit abedc2b) global
+       routing leaves 1 overflowing track, detailed routing ends with no violations, and
        the sign-off's routing check passes. Passes.
    * - R8
      - The pin of ``line_data[0]`` is about 185 um from the scheduler. Of the 352.9 ps
@@ -133,12 +133,13 @@ input. Problems that the runs found by themselves are described in the run recor
        wire that needs 124 to 153 ps when repeated.
      - High
      - The line word is registered again in a top station beside its pins.
-     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. The
-       top's sign-off slack check passes on the partitions' views (commit 4c5bb1f). Flat
-       timing with the sign-off's parasitics of every level (``make own-checks``) misses
-       by 7.9 ps at ``line_data[844]``, whose station drives the pin through a hold cell,
-       and the next worst bit has +0.5 ps. The station beside the pins carries the
-       distance, as planned. Open until the flat miss is repaired.
+     - Flat timing of all ``line_data`` bits at SS, and the top's sign-off slack. No
+       ``line_data`` bit misses setup, in the top's sign-off on the partitions' views or
+       flat with the sign-off's parasitics of every level (``make own-checks``, commit
+       abedc2b), so the station beside the pins carries the distance, as planned. Flat
+       timing misses hold at FF by up to 16.0 ps at 288 line outputs, because it counts
+       the output delays from the mean of every register, partitions included. Open
+       until flat hold is closed.
    * - R9
      - Ten SRAMs in one row take 167.2 um of a 173 um channel and leave about 1 um per pin
        alley, where the SRAM input buffers need at least 4 um.
@@ -276,8 +277,8 @@ input. Problems that the runs found by themselves are described in the run recor
        in the corridor below the pin. The 17 fF is stated as part of the pin load.
      - The clock budget document and the clock report on the flat top. The M7 wire over
        the scheduler drives the root buffer in the corridor, and the latest flop is clocked
-       606.8 ps after the pin at SS through the views, 628.8 ps at an SRAM pin flat
-       (estimate), inside 640 ps (commit 4c5bb1f). Passes.
+       613.4 ps after the pin at SS through the views, 639.9 ps at an SRAM pin flat
+       (estimate), inside 640 ps (commit abedc2b). Passes, with 0.1 ps to spare flat.
    * - A4
      - The kit's SRAM timing models are typical only (0.7 V, 25 C, a flat 50 ps hold).
        Setup at SS and hold at FF into and out of the 42 SRAMs are therefore estimates,
@@ -308,7 +309,7 @@ input. Problems that the runs found by themselves are described in the run recor
      - Hold the port registers to the 40 ps aim, clock each station from the trunk branch
        of its neighbouring partition, and check the top's hold-buffer area at its first
        clock tree.
-     - The clock report and the hold-buffer check on the routed top (commit 4c5bb1f). The
-       port registers lie within 27.1 ps of their stations at SS and 29.6 ps at FF, inside
-       the 40 ps aim, but the top's hold cells take 10.21% of its cell area (6,300 cells),
+     - The clock report and the hold-buffer check on the routed top (commit abedc2b). The
+       port registers lie within 32.5 ps of their stations at SS and 34.5 ps at FF, inside
+       the 40 ps aim, but the top's hold cells take 10.95% of its cell area (6,673 cells),
        over the 7% limit. Open (``hold_buffers_rac_top``).
