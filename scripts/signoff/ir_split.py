@@ -22,7 +22,8 @@ def level_drops(report_path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise ValueError(f"{report_path} has no ir check (verdict {report.get('verdict')})")
-    if check.get("status") not in ("pass", "fail"):
+    # A miss that the pending list names is open, and its figures stand
+    if check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"ir in {report_path} is {check.get('status')}")
     worst = report.get("figures", {}).get("ir_drop_pct")
     if worst is None:
