@@ -38,3 +38,8 @@ rtl_freeze,rac_channel,eco,15.2,0.0,10.2,n/a,0,7668,b0a1172
 rtl_freeze,rac_sched,eco,2.8,0.0,10.1,5,0,5653,b0a1172
 rtl_freeze,rac_top,eco,4.0,0.0,7.7,3,0,3857,b0a1172
 layout_top_balance (balance step 29 ps),rac_top,eco,5.0,0.0,12.9,3,0,3857,4c5bb1f
+signoff_whole,rac_channel,sign-off,12.2,0.0,10.0,n/a,0,7668,b0a1172
+signoff_whole,rac_sched,sign-off,4.2,0.0,9.5,n/a,0,5653,b0a1172
+signoff_whole (second top run),rac_top,sign-off,16.8,0.0,11.0,n/a,13,3857,4c5bb1f
+signoff_whole (reset buffers),rac_top,eco,5.4,0.0,5.4,1,0,3896,abedc2b
+signoff_whole (reset buffers),rac_top,sign-off,-7.9,-35.1,-0.65,n/a,13,3896,abedc2b
