@@ -1,5 +1,5 @@
 RTL freeze and the derived outline
-=================================
+==================================
 
 The RTL is frozen at commit 956075d, its last change, which added tests for the mutant
 survivors and judged the assertions only after reset; it changed no logic. The runs
