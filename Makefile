@@ -136,14 +136,15 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
 	$(MAKE) route route-rac_top
-	@status=0; \
-	for level in $(LEVELS); do \
+	@rm -f $(BUILD)/signoff_failed
+	@for level in $(LEVELS); do \
 	  echo "signoff run signoff/$$level.toml"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_$$level.log 2>&1 \
+	    || echo $$level >> $(BUILD)/signoff_failed; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log; \
-	done; \
-	$(MAKE) layout-check scan-shift four-state own-checks own-checks-fails || status=1; \
-	exit $$status
+	done
+	$(MAKE) layout-check scan-shift four-state own-checks own-checks-fails || echo own-checks >> $(BUILD)/signoff_failed
+	@if [ -s $(BUILD)/signoff_failed ]; then echo "failed: $$(cat $(BUILD)/signoff_failed)"; exit 1; fi
 
 # Tests of the reference model, then every run of the testbench
 test:

@@ -78,6 +78,10 @@ Results
      - 98.9% / 97.7%
      - 30 of 30 / 19 of 20
 
+A later whole run of the channel at commit d3378fa, with the new testbench cases (see
+below), passed again: SIGNOFF PASS with 28 checks, its figures equal to the recorded ones
+(record, 16 of 16).
+
 From the channel's report::
 
    PASS  slack        36 of 36 items passed, 494 s
