@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                # scan shift, 200 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze (179.604 x 110.16 um), from 58% utilization
+# on the frozen RTL; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 19786

@@ -67,3 +67,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_payload_gbps"
 min = 1600
+
+# Outline fixed at RTL freeze (886.896 x 148.50 um, 6:1), from the
+# utilization targets on the frozen RTL; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 131705
