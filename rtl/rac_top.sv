@@ -69,6 +69,52 @@ module rac_top
     .main_reset_fabric_n (main_reset_fabric_n)
   );
 
+  // Main reset release. The synchronizer's output crosses the whole strip,
+  // so every group of logic takes it through a register of its own, placed
+  // beside the group: the top's units, each slice of the line station, and the
+  // head of each partition's reset chain. Every consumer is one cycle further
+  // from the synchronizer than before, so the groups keep their order.
+  logic timer_reset_n;
+  logic cdc_reset_n;
+  logic counters_reset_n;
+  logic fill_reset_n;
+  logic swap_reset_n;
+
+  top_station #(.WIDTH(1)) u_timer_reset (
+    .clk   (clk),
+    .rst_n (main_reset_n),
+    .d     (main_reset_n),
+    .q     (timer_reset_n)
+  );
+
+  top_station #(.WIDTH(1)) u_cdc_reset (
+    .clk   (clk),
+    .rst_n (main_reset_n),
+    .d     (main_reset_n),
+    .q     (cdc_reset_n)
+  );
+
+  top_station #(.WIDTH(1)) u_counters_reset (
+    .clk   (clk),
+    .rst_n (main_reset_n),
+    .d     (main_reset_n),
+    .q     (counters_reset_n)
+  );
+
+  top_station #(.WIDTH(1)) u_fill_reset (
+    .clk   (clk),
+    .rst_n (main_reset_n),
+    .d     (main_reset_n),
+    .q     (fill_reset_n)
+  );
+
+  top_station #(.WIDTH(1)) u_swap_reset (
+    .clk   (clk),
+    .rst_n (main_reset_n),
+    .d     (main_reset_n),
+    .q     (swap_reset_n)
+  );
+
   // Superframe timer
   logic timer_sf_start;
   logic timer_commit;
@@ -81,7 +127,7 @@ module rac_top
 
   top_timer u_timer (
     .clk        (clk),
-    .rst_n      (main_reset_n),
+    .rst_n      (timer_reset_n),
     .frame_sync (frame_sync),
     .rearm      (rearm),
     .pending    (pending),
@@ -176,7 +222,7 @@ module rac_top
     .status              (status),
     .irq_set             (irq_set),
     .clk                 (clk),
-    .rst_n               (main_reset_n),
+    .rst_n               (cdc_reset_n),
     .swap_done           (swap_done),
     .cal_select          (cal_select),
     .locked              (locked),
@@ -208,7 +254,7 @@ module rac_top
 
   top_error_counters #(.READ_BITS(READ_BITS)) u_error_counters (
     .clk           (clk),
-    .rst_n         (main_reset_n),
+    .rst_n         (counters_reset_n),
     .ev_drop       (chan_ev_drop),
     .ev_underrun   (chan_ev_underrun),
     .ev_late       (sched_ev_late),
@@ -222,7 +268,7 @@ module rac_top
 
   top_fill_monitor #(.READ_BITS(READ_BITS)) u_fill_monitor (
     .clk        (clk),
-    .rst_n      (main_reset_n),
+    .rst_n      (fill_reset_n),
     .fifo_fill  (chan_fifo_fill),
     .read_valid (read_valid),
     .read_addr  (read_addr),
@@ -250,14 +296,22 @@ module rac_top
   logic [CHANNELS-1:0]                 sched_ret_valid;
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_channel
+    logic reset_stage_n;
     logic reset_middle;
     logic [1:0] control_middle;
     logic [CHAN_DATA_BITS-1:0] data_middle;
 
-    top_station #(.WIDTH(1)) u_reset_first (
+    top_station #(.WIDTH(1)) u_reset_stage (
       .clk   (clk),
       .rst_n (main_reset_n),
       .d     (main_reset_n),
+      .q     (reset_stage_n)
+    );
+
+    top_station #(.WIDTH(1)) u_reset_first (
+      .clk   (clk),
+      .rst_n (main_reset_n),
+      .d     (reset_stage_n),
       .q     (reset_middle)
     );
 
@@ -336,10 +390,19 @@ module rac_top
   logic                            sched_swap_done;
   logic                            sched_cal_select;
 
-  top_station #(.WIDTH(1)) u_sched_reset_first (
+  logic sched_reset_stage_n;
+
+  top_station #(.WIDTH(1)) u_sched_reset_stage (
     .clk   (clk),
     .rst_n (main_reset_n),
     .d     (main_reset_n),
+    .q     (sched_reset_stage_n)
+  );
+
+  top_station #(.WIDTH(1)) u_sched_reset_first (
+    .clk   (clk),
+    .rst_n (main_reset_n),
+    .d     (sched_reset_stage_n),
     .q     (sched_reset_middle)
   );
 
@@ -394,20 +457,47 @@ module rac_top
 
   top_station #(.WIDTH(2), .RESET(1'b1)) u_swap (
     .clk   (clk),
-    .rst_n (main_reset_n),
+    .rst_n (swap_reset_n),
     .d     ({sched_cal_select, sched_swap_done}),
     .q     ({cal_select, swap_done})
   );
 
   // Line word, registered again beside its pins. The data is reset as well,
   // because the scheduler sees a main reset only some cycles later and the
-  // pins must carry zeros while line_valid is low.
-  top_station #(.WIDTH(LINE_BITS + 1), .RESET(1'b1)) u_line (
-    .clk   (clk),
-    .rst_n (main_reset_n),
-    .d     ({sched_line_valid, sched_line_data}),
-    .q     ({line_valid, line_data})
-  );
+  // pins must carry zeros while line_valid is low. The station spans half the
+  // die, so it is cut into slices with a reset stage each; the last slice
+  // also holds line_valid, whose pin lies east of the word.
+  localparam int LINE_SLICES = 8;
+  localparam int SLICE_BITS = LINE_BITS / LINE_SLICES;
+
+  for (genvar s = 0; s < LINE_SLICES; s++) begin : g_line
+    localparam int WIDTH = SLICE_BITS + (s == LINE_SLICES - 1 ? 1 : 0);
+    logic reset_n;
+    logic [WIDTH-1:0] d;
+    logic [WIDTH-1:0] q;
+
+    top_station #(.WIDTH(1)) u_reset (
+      .clk   (clk),
+      .rst_n (main_reset_n),
+      .d     (main_reset_n),
+      .q     (reset_n)
+    );
+
+    if (s == LINE_SLICES - 1) begin : g_valid
+      assign d = {sched_line_valid, sched_line_data[s*SLICE_BITS+:SLICE_BITS]};
+      assign {line_valid, line_data[s*SLICE_BITS+:SLICE_BITS]} = q;
+    end else begin : g_word
+      assign d = sched_line_data[s*SLICE_BITS+:SLICE_BITS];
+      assign line_data[s*SLICE_BITS+:SLICE_BITS] = q;
+    end
+
+    top_station #(.WIDTH(WIDTH), .RESET(1'b1)) u_line (
+      .clk   (clk),
+      .rst_n (reset_n),
+      .d     (d),
+      .q     (q)
+    );
+  end
 
   // Partitions
   rac_channel u_channel0 (

@@ -27,15 +27,13 @@ module top_error_counters
   logic [COUNTERS-1:0][2:0] step;
   logic [COUNTERS-1:0][COUNT_BITS-1:0] count;
 
-  // Events are registered first because they come from across the floorplan
+  // Events are registered first because they come from across the floorplan.
+  // These registers have no reset: the counters leave reset one cycle after
+  // the partitions' reset chains start, and an event that arrives in that
+  // cycle must still reach them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_q <= '0;
-      flag_q <= '0;
-    end else begin
-      drop_q <= ev_drop;
-      flag_q <= {ev_slip, ev_rule, ev_n_mismatch, ev_late, ev_underrun};
-    end
+    drop_q <= ev_drop;
+    flag_q <= {ev_slip, ev_rule, ev_n_mismatch, ev_late, ev_underrun};
   end
 
   // Counters in register order
