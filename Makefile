@@ -44,9 +44,11 @@ UNITS_rac_top := top_ahb_regs top_cdc top_timer top_fill_monitor top_error_count
   top_reset_sync top_station
 
 include tools/tools.mk
+include tools/handoff.mk
 -include flow/layout.mk
 -include scripts/checks.mk
 -include scripts/signoff/own.mk
+-include scripts/handoff/handoff.mk
 
 # The netlist that the equivalence check takes, unless the layout names a later one
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/synth/$(level)/synth.v))

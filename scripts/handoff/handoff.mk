@@ -1,0 +1,275 @@
+# Hand-off views, their read-back and the flat timing of the hand-off
+
+HANDOFF_BUILD := $(BUILD)/handoff
+FLAT_BUILD := $(BUILD)/flat-timing
+HANDOFF_BAD := $(BUILD)/handoff-fails
+HANDOFF_PARTITIONS := rac_channel rac_sched
+HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) rac_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+HANDOFF_INSTANCES_rac_channel := u_channel0 u_channel1 u_channel2 u_channel3
+HANDOFF_INSTANCES_rac_sched := u_sched
+HANDOFF_TIMEOUT := 1800
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON)
+
+# The session of this corner writes the netlist and the top's LEF, as
+# abstract_corner in flow/config/common.tcl
+HANDOFF_ABSTRACT_CORNER := ss
+HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# Every SDC sources this file
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+.PHONY: handoff flat-timing handoff-fails
+
+# The commit of the work tree, and the record of a step's views: the commit
+# at which they were made and the source that they were made from, with its
+# sum as the step read it. Arguments: folder, files, source, sum.
+handoff_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),-dirty)
+handoff_made = mkdir -p $(1)/made && for file in $(2); do \
+  printf 'commit %s\nsource %s %s\n' '$(handoff_commit)' $(3) $(4) > $(1)/made/$$file; done
+handoff_sum = sha256sum < $(1) | cut -d ' ' -f 1
+
+# Views of a level: file names, the files of one corner's session, the copies.
+# The routed levels are taken as they are: `make route route-rac_top` builds
+# them, and a missing database stops the hand-off.
+handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+handoff_top = $(filter rac_top,$(1))
+handoff_session_files = $(1)_$(2).spef $(if $(handoff_top),$(1)_$(2).lib) \
+  $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(2)),$(1).v $(if $(handoff_top),$(1).lef))
+handoff_copies = $(1).gds $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
+  $(if $(handoff_top),,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib))
+handoff_source = $(strip $(if $(filter %.gds,$(2)),$(BUILD)/$(1)/final.gds,$(if $(filter %.sdc,$(2)),constraints/$(2), \
+  $(if $(filter $(2),$(handoff_copies)),$(BUILD)/$(1)/$(2),$(BUILD)/$(1)/final.odb))))
+
+# Generators for the manifest, by kind of view
+handoff_kind = $(strip $(if $(filter %.gds,$(2)),gds,$(if $(filter %.sdc,$(2)),sdc,$(if $(filter %.spef,$(2)),spef, \
+  $(if $(filter %.v,$(2)),netlist,$(if $(handoff_top),,copied_)$(if $(filter %.lef,$(2)),lef,lib))))))
+handoff_corner = $(if $(filter %_ss.lib %_ss.spef,$(2)),SS,$(if $(filter %_ff.lib %_ff.spef,$(2)),FF))
+handoff_text_gds := scripts/gds_merge.py in KLayout, from final.def with the cells' GDS (make route); copied
+handoff_text_sdc := the level's constraints of the mode; copied. It sources $(HANDOFF_SDC_HELPER)
+handoff_text_copied_lef := flow/views.tcl in the layout tool, view session at SS (make route): write_abstract_lef; copied
+handoff_text_copied_lib := flow/views.tcl in the layout tool, view session at CORNER with that corner alone (make route): write_timing_model; copied
+handoff_text_lef := flow/handoff.tcl in the layout tool, session at SS: write_abstract_lef
+handoff_text_lib := flow/handoff.tcl in the layout tool, session at CORNER with that corner alone, the partitions' views of that corner and no driving cell on the clock ports: write_timing_model
+handoff_text_netlist := flow/handoff.tcl in the layout tool, session at SS: write_verilog, power pins, taps and fill left out
+handoff_text_spef := flow/handoff.tcl in the layout tool, session at CORNER: extract_parasitics with the platform's rcx_patterns.rules, write_spef
+handoff_generator = $(subst CORNER,$(handoff_corner),$(handoff_text_$(handoff_kind)))
+handoff_spef_note := the platform has one set of extraction rules, rcx_patterns.rules with one model, which serves both \
+  corners: the SS and FF files are each extracted in their corner's session with the same rules
+
+# Inputs of a corner's session: level, corner
+handoff_session_inputs = flow/handoff.tcl flow/corners.tcl flow/config/common.tcl flow/config/$(1).tcl \
+  constraints/$(1)_func.sdc $(HANDOFF_SDC_HELPER) $(BUILD)/$(1)/final.odb \
+  $(if $(handoff_top),flow/top_views.tcl $(foreach level,$(HANDOFF_PARTITIONS),$(BUILD)/$(level)/$(level)_$(2).lib))
+
+# One layout tool session for each corner, as the partitions' views are
+# written, since a view written with several corners loaded takes the slow
+# clock-to-output at every corner. A missing view runs its session again.
+define handoff_session_rules
+$(HANDOFF_BUILD)/$(1)/stamps/views_$(2).sha256: FORCE
+	$$(call content_stamp,$(call handoff_session_inputs,$(1),$(2)),$$(HANDOFF_LAYOUT_VERSION) $(2))
+
+$(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_session_files,$(1),$(2))) &: $(HANDOFF_BUILD)/$(1)/stamps/views_$(2).sha256
+	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
+	@echo "hand-off views of $(1) at $(2)"
+	@cd $(HANDOFF_BUILD)/$(1) && rm -f $(call handoff_session_files,$(1),$(2))
+	@before=$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb)); \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) \
+	  SDC=constraints/$(1)_func.sdc timeout $(HANDOFF_TIMEOUT) $$(call handoff_layout,flow/handoff.tcl) \
+	  > $(HANDOFF_BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_BUILD)/$(1)/views_$(2).log; exit 1; }; \
+	[ "$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb))" = "$$$$before" ] \
+	  || { echo "$(BUILD)/$(1)/final.odb changed during the session of $(1) at $(2)"; exit 1; }; \
+	for file in $(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_session_files,$(1),$(2))); do \
+	  test -s $$$$file || { echo "the session of $(1) at $(2) wrote no $$$$file"; exit 1; }; done; \
+	$$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(call handoff_session_files,$(1),$(2)),$(BUILD)/$(1)/final.odb,$$$$before)
+endef
+
+# A copy of a view that exists: level, file, source
+define handoff_copy_rules
+$(HANDOFF_BUILD)/$(1)/stamps/$(2).sha256: FORCE
+	$$(call content_stamp,$(3),copy)
+
+$(HANDOFF_BUILD)/$(1)/$(2): $(HANDOFF_BUILD)/$(1)/stamps/$(2).sha256
+	@cp $(3) $$@.new && sum=$$$$($$(call handoff_sum,$$@.new)) && mv $$@.new $$@ && \
+	  $$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(2),$(3),$$$$sum)
+endef
+
+# The level's views, its manifest, and the read-back of its LEF and Liberty
+# in OpenROAD and of its GDS in KLayout. A read-back writes a line a view and
+# a last line "end"; one that stops before it fails.
+define handoff_level_rules
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session_rules,$(1),$(corner))))
+$(foreach file,$(call handoff_copies,$(1)),$(eval $(call handoff_copy_rules,$(1),$(file),$(call handoff_source,$(1),$(file)))))
+
+handoff_views_$(1) := $(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_files,$(1)))
+
+$(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256: $$(handoff_views_$(1)) FORCE
+	$$(call content_stamp,$$(handoff_views_$(1)) $(addprefix $(HANDOFF_BUILD)/$(1)/made/,$(call handoff_files,$(1))) scripts/handoff/manifest.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def,manifest)
+
+$(HANDOFF_BUILD)/$(1)/manifest.txt: $(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256
+	@$(PYTHON) -B scripts/handoff/manifest.py --level $(1) --database $(BUILD)/$(1)/final.odb \
+	  --def $(BUILD)/$(1)/final.def --made $(HANDOFF_BUILD)/$(1)/made \
+	  $(foreach file,$(call handoff_files,$(1)),--view $(HANDOFF_BUILD)/$(1)/$(file) \
+	    --source $(call handoff_source,$(1),$(file)) --generator "$(call handoff_generator,$(1),$(file))") \
+	  --note "$(handoff_spef_note)" --out $$@
+
+$(HANDOFF_BUILD)/$(1)/stamps/readback_views.sha256: $(addprefix $(HANDOFF_BUILD)/$(1)/,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) $$(HANDOFF_TECH_LEF) scripts/handoff/readback_views.tcl,$$(READBACK_VERSIONS))
+
+$(HANDOFF_BUILD)/$(1)/readback_views.txt: $(HANDOFF_BUILD)/$(1)/stamps/readback_views.sha256
+	$$(call handoff_readback_views,$(1),$(HANDOFF_BUILD)/$(1)/$(1).lef,$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_BUILD)/$(1)/$(1)_$(corner).lib),$$@)
+
+$(HANDOFF_BUILD)/$(1)/stamps/readback_gds.sha256: $(HANDOFF_BUILD)/$(1)/$(1).gds $(HANDOFF_BUILD)/$(1)/$(1).lef FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) scripts/handoff/readback.py,$$(KLAYOUT_PYTHON))
+
+$(HANDOFF_BUILD)/$(1)/readback_gds.txt: $(HANDOFF_BUILD)/$(1)/stamps/readback_gds.sha256
+	$$(call handoff_readback_gds,$(1),$(HANDOFF_BUILD)/$(1)/$(1).gds,$(HANDOFF_BUILD)/$(1)/$(1).lef,$$@)
+endef
+
+# Read-backs: level, LEF, CORNER=Liberty list, lines; level, GDS, LEF, lines
+define handoff_readback_views
+	@mkdir -p $(dir $(4)) && rm -f $(4)
+	@READBACK_LEVEL=$(1) READBACK_LEF=$(2) READBACK_LIBS="$(3)" READBACK_TECH_LEF=$(HANDOFF_TECH_LEF) READBACK_OUT=$(4) \
+	  timeout $(HANDOFF_TIMEOUT) $(call readback_openroad,scripts/handoff/readback_views.tcl) \
+	  > $(basename $(4)).log 2>&1 || true
+	@grep -h -e "^PASS" -e "^FAIL" $(basename $(4)).log || true
+	@test "$$(tail -n 1 $(4) 2>/dev/null)" = end || { tail -5 $(basename $(4)).log; echo "the read-back of $(2) stopped"; exit 1; }
+endef
+
+define handoff_readback_gds
+	@mkdir -p $(dir $(4)) && rm -f $(4)
+	@$(KLAYOUT_PYTHON) -B scripts/handoff/readback.py gds --level $(1) --gds $(2) --lef $(3) --out $(4) \
+	  > $(basename $(4)).log 2>&1 || true
+	@cat $(basename $(4)).log
+	@test "$$(tail -n 1 $(4) 2>/dev/null)" = end || { echo "the read-back of $(2) stopped"; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+# Flat timing of the hand-off in OpenSTA, which reads every level's netlist,
+# the parasitics of each partition copy by its instance path and the top's
+# constraints. A run's
+# result.txt carries its verdict, and one that stops before its end fails.
+flat_netlists := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/$(level).v)
+flat_spef_files = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/$(level)_$(1).spef)
+flat_spefs = $(foreach level,$(HANDOFF_LEVELS),$(foreach path,$(or $(HANDOFF_INSTANCES_$(level)),.), \
+  $(path)=$(HANDOFF_BUILD)/$(level)/$(level)_$(1).spef))
+flat_runs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+flat_source := the hand-off views in $(HANDOFF_BUILD), read in OpenSTA
+
+flat_sdc = $(HANDOFF_BUILD)/rac_top/rac_top_$(1).sdc
+flat_inputs = $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_sdc,$(1)) scripts/signoff/flat_timing.tcl \
+  scripts/signoff/flat_design.tcl flow/config/common.tcl $(HANDOFF_SDC_HELPER)
+
+# One run: mode, corner, netlists, SPEF list, folder, text
+define flat_run
+	@rm -rf $(5) && mkdir -p $(5)
+	@PLATFORM_DIR=$(PLATFORM_DIR) OWN_TOP=rac_top OWN_MODE=$(1) OWN_CORNER=$(2) OWN_OUT=$(5) \
+	  OWN_SDC=$(call flat_sdc,$(1)) OWN_NETLISTS="$(3)" OWN_SPEFS="$(4)" OWN_SOURCE="$(6)" \
+	  timeout $(HANDOFF_TIMEOUT) $(call readback_sta,scripts/signoff/flat_timing.tcl) > $(5)/run.log 2>&1 || true
+endef
+
+define flat_run_rules
+$(FLAT_BUILD)/stamps/$(1)_$(2).sha256: $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_sdc,$(1)) FORCE
+	$$(call content_stamp,$(call flat_inputs,$(1),$(2)),$$(READBACK_VERSIONS) $(1) $(2) $(call flat_spefs,$(2)))
+
+$(FLAT_BUILD)/$(1)_$(2)/result.txt: $(FLAT_BUILD)/stamps/$(1)_$(2).sha256
+	@echo "flat timing $(1) $(2)"
+	$$(call flat_run,$(1),$(2),$(flat_netlists),$(call flat_spefs,$(2)),$$(@D),$$(flat_source))
+	@test "$$$$(tail -n 1 $$@ 2>/dev/null)" = end || { tail -5 $$(@D)/run.log; echo "flat timing $(1) $(2) stopped"; exit 1; }
+	@grep -h -e "^PASS" -e "^MISS" $$(@D)/run.log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_run_rules,$(mode),$(corner)))))
+
+flat-timing: $(foreach run,$(flat_runs),$(FLAT_BUILD)/$(run)/result.txt)
+	@$(PYTHON) -B scripts/handoff/flat_summary.py $(foreach run,$(flat_runs),--run $(run)=$(FLAT_BUILD)/$(run)) \
+	  --source "$(flat_source)" --out $(FLAT_BUILD)/summary.txt
+
+# Netlists and SPEF are read back in the functional runs: the netlists, the
+# top's functional constraints and the SS parasitics at SS, the FF
+# parasitics at FF
+handoff_where = $(or $(HANDOFF_INSTANCES_$(1)),the top)
+handoff_flat_views = $(foreach level,$(HANDOFF_LEVELS), \
+  --view "$(level)=netlist=$(HANDOFF_BUILD)/$(level)/$(level).v=$(FLAT_BUILD)/func_ss=linked as $(call handoff_where,$(level))" \
+  $(foreach corner,$(HANDOFF_CORNERS),--view \
+    "$(level)=spef_$(corner)=$(HANDOFF_BUILD)/$(level)/$(level)_$(corner).spef=$(FLAT_BUILD)/func_$(corner)=read at $(call handoff_where,$(level))")) \
+  --view "rac_top=sdc_func=$(call flat_sdc,func)=$(FLAT_BUILD)/func_ss=read as the flat design's constraints"
+handoff_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/readback_views.txt $(HANDOFF_BUILD)/$(level)/readback_gds.txt)
+
+# Views, manifests and read-backs; any view that fails to read fails the target
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) $(handoff_readbacks) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_BUILD)/func_$(corner)/result.txt)
+	@$(PYTHON) -B scripts/handoff/readback.py flat $(handoff_flat_views) --out $(HANDOFF_BUILD)/readback_flat.txt > /dev/null
+	@for file in $(handoff_readbacks) $(HANDOFF_BUILD)/readback_flat.txt; do \
+	  grep -v '^end$$' $$file; [ "$$(tail -n 1 $$file)" = end ] || echo "fail $$file  unfinished"; \
+	done > $(HANDOFF_BUILD)/readback.txt
+	@cat $(HANDOFF_BUILD)/readback.txt
+	@! grep -q '^fail' $(HANDOFF_BUILD)/readback.txt || { echo "views failed to read back: $(HANDOFF_BUILD)/readback.txt"; exit 1; }
+	@! grep -l "has changed since" $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) \
+	  || { echo "sources changed during the hand-off: run it again"; exit 1; }
+	@echo "hand-off of $(HANDOFF_LEVELS) in $(HANDOFF_BUILD), every view read back"
+
+# Broken copies of the views, each of which its read-back must reject: the
+# LEF, Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against
+# the Liberty, the GDS against the LEF outline, and the flat timing, which
+# must fail on a missing netlist, a cut SPEF and a copy given another level's
+# SPEF
+handoff_view = $(HANDOFF_BUILD)/$(1)/$(2)
+handoff_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
+
+# Check that a read-back rejected a view: lines, level and kind, pattern
+define handoff_expect_fail
+	@grep -q "^fail $(2) .*$(3)" $(1) || { echo "the read-back did not reject $(2) as it must"; exit 1; }
+endef
+
+# A flat run on broken inputs: case, netlists, SPEF list, the view that it must reject
+define handoff_flat_fails
+	$(call flat_run,func,ss,$(2),$(3),$(HANDOFF_BAD)/$(1),$(1))
+	@$(PYTHON) -B scripts/handoff/readback.py flat --view "$(4)=$(HANDOFF_BAD)/$(1)=read" \
+	  --out $(HANDOFF_BAD)/$(1)/lines.txt
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/$(1)/lines.txt,$(word 1,$(subst =, ,$(4))) $(word 2,$(subst =, ,$(4))),not read)
+	@! $(PYTHON) -B scripts/handoff/flat_summary.py --run func_ss=$(HANDOFF_BAD)/$(1) --out $(HANDOFF_BAD)/$(1)/summary.txt \
+	  > /dev/null || { echo "the flat timing summary passed $(1)"; exit 1; }
+endef
+
+handoff_bad_spefs = $(subst u_channel2=$(call handoff_view,rac_channel,rac_channel_ss.spef),u_channel2=$(1),$(call flat_spefs,ss))
+
+handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level)))
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(addprefix $(HANDOFF_BAD)/,lef_cut lef_pin liberty_cut gds_cut gds_outline)
+	@echo "LEF cut in half"
+	@$(call handoff_half,$(call handoff_view,rac_top,rac_top.lef),$(HANDOFF_BAD)/lef_cut/rac_top.lef)
+	$(call handoff_readback_views,rac_top,$(HANDOFF_BAD)/lef_cut/rac_top.lef,ss=$(call handoff_view,rac_top,rac_top_ss.lib),$(HANDOFF_BAD)/lef_cut/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/lef_cut/lines.txt,rac_top lef,not read)
+	@echo "LEF without its first signal pin"
+	@awk 'skip && $$1 == "END" && $$2 == name { skip = 0; next } \
+	  !done && $$1 == "PIN" { name = $$2; block = $$0 "\n"; keep = 1; next } \
+	  keep { block = block $$0 "\n"; if ($$1 == "USE" && $$2 == "SIGNAL") { skip = 1; done = 1; keep = 0; block = "" } \
+	    else if ($$1 == "END" && $$2 == name) { printf "%s", block; keep = 0 }; next } \
+	  !skip { print }' $(call handoff_view,rac_sched,rac_sched.lef) > $(HANDOFF_BAD)/lef_pin/rac_sched.lef
+	$(call handoff_readback_views,rac_sched,$(HANDOFF_BAD)/lef_pin/rac_sched.lef,ss=$(call handoff_view,rac_sched,rac_sched_ss.lib),$(HANDOFF_BAD)/lef_pin/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/lef_pin/lines.txt,rac_sched liberty_ss,pins differ from the LEF: 0 only in the LEF)
+	@echo "Liberty cut in half"
+	@$(call handoff_half,$(call handoff_view,rac_channel,rac_channel_ff.lib),$(HANDOFF_BAD)/liberty_cut/rac_channel_ff.lib)
+	$(call handoff_readback_views,rac_channel,$(call handoff_view,rac_channel,rac_channel.lef),ff=$(HANDOFF_BAD)/liberty_cut/rac_channel_ff.lib,$(HANDOFF_BAD)/liberty_cut/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/liberty_cut/lines.txt,rac_channel liberty_ff,not read)
+	@echo "GDS cut in half"
+	@$(call handoff_half,$(call handoff_view,rac_sched,rac_sched.gds),$(HANDOFF_BAD)/gds_cut/rac_sched.gds)
+	$(call handoff_readback_gds,rac_sched,$(HANDOFF_BAD)/gds_cut/rac_sched.gds,$(call handoff_view,rac_sched,rac_sched.lef),$(HANDOFF_BAD)/gds_cut/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/gds_cut/lines.txt,rac_sched gds,not read)
+	@echo "GDS against a LEF of half the width"
+	@awk '/^  SIZE / { $$2 = $$2 / 2; $$0 = "  " $$0 } { print }' $(call handoff_view,rac_channel,rac_channel.lef) \
+	  > $(HANDOFF_BAD)/gds_outline/rac_channel.lef
+	$(call handoff_readback_gds,rac_channel,$(call handoff_view,rac_channel,rac_channel.gds),$(HANDOFF_BAD)/gds_outline/rac_channel.lef,$(HANDOFF_BAD)/gds_outline/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/gds_outline/lines.txt,rac_channel gds,the drawing leaves the LEF outline)
+	@echo "flat timing without the scheduler's netlist"
+	$(call handoff_flat_fails,netlist_missing,$(filter-out %/rac_sched.v,$(flat_netlists)) $(HANDOFF_BAD)/netlist_missing/rac_sched.v,$(call flat_spefs,ss),rac_sched=netlist=$(HANDOFF_BAD)/netlist_missing/rac_sched.v)
+	@echo "flat timing with the channel's SPEF cut in half at u_channel2"
+	@mkdir -p $(HANDOFF_BAD)/spef_cut_parts
+	@$(call handoff_half,$(call handoff_view,rac_channel,rac_channel_ss.spef),$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
+	$(call handoff_flat_fails,spef_cut,$(flat_netlists),$(call handoff_bad_spefs,$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef),rac_channel=spef_ss=$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
+	@echo "flat timing with the scheduler's SPEF at u_channel2"
+	$(call handoff_flat_fails,spef_other,$(flat_netlists),$(call handoff_bad_spefs,$(call handoff_view,rac_sched,rac_sched_ss.spef)),rac_channel=spef_ss=$(call handoff_view,rac_sched,rac_sched_ss.spef))
+	@echo "every read-back rejects its broken view"
