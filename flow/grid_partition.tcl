@@ -18,3 +18,41 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# An SRAM's signal pins and its supply bars both lie on M4, 24 nm apart at
+# the pin edge. Where an M5 strap crosses the bars right at that edge, the
+# via's M4 landing came 33 nm from the wires on the pins, against 40 nm
+# (M4.S.2, run record "DRC markers beside the SRAM pins"). Those vias go;
+# each bar keeps its joins to the other straps.
+set keep_out [ord::microns_to_dbu $sram_pin_keep_out]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {[string match *MY* [$inst getOrient]] ? [$box xMax] : [$box xMin]}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4" || [[$via getTopLayer] getName] ne "M5"} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {abs($x - $edge) <= $keep_out && $y >= [$box yMin] && $y <= [$box yMax]} {
+          odb::dbSBox_destroy $shape
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "supply vias removed beside SRAM pins: $removed"

@@ -15,6 +15,8 @@ set sram_name_pattern {g_bank\\?\[(\d+)\\?\].*g_slice\\?\[(\d+)\\?\]}
 set sram_alley 5.0
 set sram_row_gap 4.0
 set sram_halo 1.0
+# Supply vias onto the SRAM bars keep this far from the pin edge
+set sram_pin_keep_out 0.2
 
 # Pins
 set pins_north {client_data client_valid client_credit client_credit_init}

@@ -13,6 +13,8 @@ set utilization_target 56
 set sram_master fakeram7_256x32
 set sram_alley 5.0
 set sram_halo 1.0
+# Supply vias onto the SRAM bars keep this far from the pin edge
+set sram_pin_keep_out 0.2
 
 # Pins. The near channels' returns meet the scheduler at the heights of the
 # channels' own return pins, and the far channels' returns come up from the
