@@ -126,6 +126,19 @@ own-run-hold_buffers:
 	  $(addprefix --lef ,$(OWN_LEFS)) --limit $(OWN_HOLD_LIMIT) --out $(OWN_BUILD)/hold_buffers/result.txt \
 	  > $(OWN_BUILD)/hold_buffers/run.log 2>&1 || true
 
+# Hold cells of each level by the class of path that holds them, a report
+# for the hold closure record
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(OWN_BUILD)/hold_classes
+	@for level in $(OWN_LEVELS); do \
+	  def=$$(ls -t $(foreach stage,final 5_eco 5_route,$(BUILD)/$$level/$(stage).def) 2>/dev/null | head -1); \
+	  test -n "$$def" || { echo "no routed DEF of $$level"; exit 1; }; \
+	  $(PYTHON) -B scripts/signoff/hold_classes.py --def $$def $(addprefix --lef ,$(OWN_LEFS)) \
+	    > $(OWN_BUILD)/hold_classes/$$level.txt || { cat $(OWN_BUILD)/hold_classes/$$level.txt; exit 1; }; \
+	  echo "$$level ($$def)"; head -12 $(OWN_BUILD)/hold_classes/$$level.txt; \
+	done
+
 own-run-slvt_share:
 	$(if $(SLVT_LIMIT),,$(error SLVT_LIMIT is not set: include this file from the Makefile))
 	@rm -rf $(OWN_BUILD)/slvt_share && mkdir -p $(OWN_BUILD)/slvt_share
