@@ -38,21 +38,24 @@ set_input_delay {*}$outside -min 0 $station_inputs
 set_output_delay {*}$outside -max $station_budget $station_outputs
 set_output_delay {*}$outside -min 0 $station_outputs
 
-# Client pins. They run straight to the top's pins above the channel, so
-# they get the top budgets (270 ps in, 305 ps out) and 20 ps more for the
-# top's port buffer and the few microns of wire down to the channel edge.
+# Client pins. Each passes one port buffer in the top's band above the
+# channel, so they get the top budgets (270 ps in, 305 ps out) and about
+# 20 ps more for that buffer and the few microns of wire down to the edge.
 set client_inputs [get_ports {client_data client_valid}]
 set client_outputs [get_ports {client_credit client_credit_init}]
-# The client inputs are timed tighter here than the top's 270 ps and its
-# short wires to the channel pins ask, in both directions, since no cell can
-# stand on those wires. At the top these registers sit behind about 280 ps
-# more clock tree than in the channel alone (SS), and the 5% derates on that
+# The client inputs are timed tighter here than the top's 270 ps asks, in
+# both directions. At the top these registers sit behind about 280 ps more
+# clock tree than in the channel alone (SS), and the 5% derates on that
 # trunk and the offset of each channel from the top's mean arrival take up
 # to 36 ps of setup at SS and 31 ps of hold at FF that the channel alone does
-# not see. The hold cells are three times slower at SS than at FF, so every
-# ps of hold margin costs about three of setup: 50 ps early left 24 ps of
-# hold at FF on the routed top and missed setup at SS by 18 ps, and 40 ps
-# missed it by 28 ps with this outline's clock tree.
+# not see. The top's port buffer (16 ps at SS, 8 ps at FF) takes part of the
+# setup allowance and gives back part of the hold one. The hold cells are
+# three times slower at SS than at FF, so every ps of hold margin costs about
+# three of setup: 50 ps early left 24 ps of hold at FF on the routed top and
+# missed setup at SS by 18 ps, and 40 ps missed it by 28 ps with this
+# outline's clock tree. A window of -25/320 ps, derived with the buffer in,
+# gave the channel a tree two levels deeper (304 ps against its 280 ps
+# budget), so the window stays.
 set_input_delay {*}$outside -max 300 $client_inputs
 set_input_delay {*}$outside -min -30 $client_inputs
 set_output_delay {*}$outside -max 325 $client_outputs

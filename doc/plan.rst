@@ -379,6 +379,17 @@ reaches the partitions as a synchronous ``rst_n`` through stations, and all flop
 the synchronizer stages reset synchronously, because the kit has no scan flop with an
 asynchronous reset. The clocks must therefore run while a reset is asserted.
 
+The synchronizer sits beside the reset pin in the top region, and its output would have
+to cross the whole strip in one cycle to every flop that it resets. Instead it feeds one
+register for each group of consumers, placed beside the group: the timer, the crossings,
+the counters, the fill monitors, the swap station, each eighth of the line station, and
+the head of each partition's reset chain. Every consumer is then one cycle further from
+the synchronizer than it would be without the stage, so the groups keep their order. The
+counters' event registers have no reset, so that a lane dropped in the first cycle after
+the reset ends still reaches the counters when they leave reset a cycle later.
+``clientK_credit_init`` still rises within the 6 cycles after ``rst_n`` falls that the
+interface allows, which every testbench run with a main reset checks.
+
 A main reset disables all channels with ``clientK_credit_init`` high, clears the FIFOs,
 the staging registers, the pending bit, the calendar select and the record of written
 shadow entries, and holds ``line_valid`` low until the first swap. Software must then

@@ -14,9 +14,8 @@ set block [ord::get_db_block]
 
 # Port buffers
 # Every input that meets logic gets a buffer of its own, the reset pins'
-# asynchronous clears included. Inputs that go straight into a partition are
-# left alone, since there are no rows above the partitions, where their pins
-# meet the die edge.
+# asynchronous clears included. The client ports, which go straight into a
+# channel, get theirs in the port band below.
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set net [[$block findBTerm [get_name $port]] getNet]
@@ -48,24 +47,64 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets from a north port straight to a partition pin are held as they are.
-# Their pins face each other across the strip above the partition, where no
-# cell can stand, so a repair buffer would pull the wire down a plain
-# channel and back.
+# Client port buffers
+# Each north port that runs straight to a channel pin gets a buffer in the
+# port band, right below its pin, in one of the band's rows by turn. The
+# buffer and both its nets are held, since a repair buffer would pull the
+# wire out of the band and down a plain channel.
 set die_top [[$block getDieArea] yMax]
-set direct_nets 0
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_buffer [[ord::get_db] findMaster $port_band_buffer]
+set client_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$pin_box yMax] == $die_top && [[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} {
-    $net setDoNotTouch 1
-    incr direct_nets
+  set iterm [lindex [$net getITerms] 0]
+  if {[$pin_box yMax] != $die_top || ![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set name client_buffer_$client_buffers
+  set buffer [odb::dbInst_create $block $band_buffer $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $iterm connect $inner
+  } else {
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set row [expr {$client_buffers % $port_band_rows}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$band_buffer getWidth] / 2}]
+  $buffer setLocation $x [expr {[$core yMax] - ($row + 1) * $row_height}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  $inner setDoNotTouch 1
+  incr client_buffers
+}
+puts "client port buffers: $client_buffers"
+
+# Every row above the partitions is a fence for the port buffers, so that
+# repair buffers, which would follow their nets' straight lines over the
+# partitions, stay out
+set partition_top [tcl::mathfunc::max {*}[lmap name $partition_order {[[$block findInst $name] getBBox] yMax}]]
+set band [odb::dbRegion_create $block port_band]
+$band setRegionType EXCLUSIVE
+odb::dbBox_create $band [ord::microns_to_dbu [expr {$top_region_width - $partition_halo}]] \
+  $partition_top [$core xMax] [$core yMax]
+foreach inst [$block getInsts] {
+  if {[string match client_buffer_* [$inst getName]]} {
+    $band addInst $inst
   }
 }
-puts "port nets held: $direct_nets"
 
 # The scan enable tree keeps its buffers, but its wires run the length of
 # the strip and may take repeaters against slew
@@ -169,28 +208,47 @@ dict for {name net} $pin_nets {
 
 # Local trees
 # The top flops are grouped by the partition whose span along the strip holds
-# them, the top region with u_channel0. Each group gets a run of its own to a
-# tap at its centre, from a spine buffer beside the root that keeps their
-# load off the partitions' branches. The run is longer than a partition's
-# branch by top_extra_length (shorter where that is negative), which stands
-# in for part of a partition's own tree. A group too far out for that starts
-# at the node of its side instead. The tree builder grows a tree under each
-# tap.
+# them, the top region with u_channel0, the line station's flops apart from
+# the rest, and the return stations of each channel by that channel, whose
+# outputs they take. Each group branches off the trunk where its partition's
+# pin buffer does, so that the stations and the partition next to them share
+# the trunk from the root, and the 5% derates fall only on what lies below
+# that point. A small buffer on the branch's net, at the point of its span
+# nearest the group, takes the group's load off the trunk, and a run goes on
+# to a tap at the group's centre. The tree builder grows a tree under each
+# tap, and delay cells in front of the tap stand for the rest of the
+# partition's own tree.
+proc branch_net {pin_net} {
+  return [[[[net_driver $pin_net] getInst] findITerm A] getNet]
+}
+
 set bounds {}
 set names [lsort -command {apply {{a b} {expr {[pin_x $a] < [pin_x $b] ? -1 : 1}}}} [dict keys $pin_nets]]
 for {set index 0} {$index < [llength $names] - 1} {incr index} {
   lappend bounds [expr {([pin_x [lindex $names $index]] + [pin_x [lindex $names [expr {$index + 1}]]]) / 2}]
 }
 foreach iterm $top_flops {
+  set inst_name [[$iterm getInst] getName]
+  if {[regexp {^g_channel\\?\[(\d)\\?\]\.u_return_} $inst_name -> channel]} {
+    dict lappend groups return$channel $iterm
+    dict set group_partition return$channel u_channel$channel
+    continue
+  }
   set box [[$iterm getInst] getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set index 0
   while {$index < [llength $bounds] && $x > [lindex $bounds $index]} {
     incr index
   }
-  dict lappend groups [lindex $names $index] $iterm
+  set name [lindex $names $index]
+  if {[regexp {^g_line\\?\[} $inst_name]} {
+    dict lappend groups line_$name $iterm
+    dict set group_partition line_$name $name
+  } else {
+    dict lappend groups $name $iterm
+    dict set group_partition $name $name
+  }
 }
-set spine [clock_buffer clock_top_spine $trunk_buffer $root_x $trunk_y $root]
 set tap_nets {}
 dict for {name sinks} $groups {
   set x 0.0
@@ -202,22 +260,37 @@ dict for {name sinks} $groups {
   }
   set x [expr {$x / [llength $sinks]}]
   set y [expr {$y / [llength $sinks]}]
-  set length [expr {$branch_length + $top_extra_length}]
-  if {abs($x - $root_x) <= $length} {
-    set source [list $root_x $spine]
-  } else {
-    set source [dict get $nodes [expr {$x < $root_x ? "west" : "east"}]]
-    set length [expr {$length - abs([lindex $source 0] - $root_x)}]
-  }
-  lassign $source source_x source_net
+  set partition [dict get $group_partition $name]
+  set branch [branch_net [dict get $pin_nets $partition]]
+  set branch_xs [lmap iterm [$branch getITerms] {ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]}]
+  set branch_x [expr {min(max($x, [tcl::mathfunc::min {*}$branch_xs]), [tcl::mathfunc::max {*}$branch_xs])}]
+  set source [clock_buffer clock_top_${name}_branch $branch_buffer $branch_x $trunk_y $branch]
   set tap [clock_buffer clock_top_$name $trunk_buffer $x $trunk_y \
-    [clock_detour clock_top_${name}_run $source_x $x $length $source_net]]
+    [clock_detour clock_top_${name}_run $branch_x $x $top_branch_length $source]]
   foreach iterm $sinks {
     $iterm connect $tap
   }
   dict set tap_nets $name $tap
   puts "top flops beside $name: [llength $sinks], centre [format %.1f,%.1f $x $y]"
 }
+
+# Wide wires on the trunk and the runs. The clock pin's net keeps the default
+# rule, since its wide wire broke the deck's rectangles-only rule on M7 where
+# it turns at the pin and at the scheduler's edge. So do the taps' own trees
+# and the delay cells.
+create_ndr -name clock_trunk -width $trunk_rule_width -spacing $trunk_rule_spacing
+set trunk_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match clock_*_clk $name] && ![string match clock_delay_* $name]
+      && ![dict exists $tap_nets [string range $name 10 end-4]]} {
+    lappend trunk_nets $name
+  }
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "trunk nets on wide wires: [llength $trunk_nets]"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -240,10 +313,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_times tree $timing_corners
 
-# Repair at both corners
+# Repair at both corners. Hold waits for the routed, balanced clock of the
+# ECO stage: cells added on the estimated clock stayed when the balance
+# moved, and held up to 90 ps more than the paths needed.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -24,15 +24,21 @@ report_figures before $timing_corners
 # what the routed wires give, so the delay cells are set once more here. The
 # clock is routed and extracted again before any repair, which would
 # otherwise time the new clock nets without their wires.
-set before [cell_states]
-global_route -start_incremental
-balance_clock_once [lindex $timing_corners 0]
-detailed_placement
-check_placement
-route_changes $before $build_dir/5_eco_drc.rpt
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-read_sdc $::env(SDC)
+# The clock is balanced here alone, on extracted wires: the delay cells
+# that earlier stages set on estimated and global-route wires were up to
+# 50 ps off once routed, and only the ECO could take them out again. A delay
+# cell and its new wires come out up to 20 ps off the step once routed, so
+# further rounds set the rest.
+foreach round {1 2 3} {
+  set before [cell_states]
+  global_route -start_incremental
+  balance_clock_once [lindex $timing_corners 0]
+  detailed_placement
+  check_placement
+  route_changes $before $build_dir/5_eco_drc.rpt
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_sdc $::env(SDC)
+}
 report_clock_times balanced $timing_corners
 report_figures balanced $timing_corners
 

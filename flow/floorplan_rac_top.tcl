@@ -14,17 +14,40 @@ foreach name $partition_order {
 }
 set macro_halo $partition_halo
 
-# No east-west top wire over a partition. Above the partitions the top has a
-# strip of about 2.2 um under the die edge, which the router would otherwise
-# take as a short cut between plain channels.
+# No east-west top wire over a partition. The strip above each partition
+# holds the port band, whose buffers reach the ports' M5 wires on M2 and M4,
+# and the router would take it as a short cut between plain channels. M6 is
+# closed over the whole strip, and M2 and M4 by a wall at each end of it.
 set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set strip_top [[$block getDieArea] yMax]
+set wall [ord::microns_to_dbu $strip_wall_width]
 foreach name $partition_order {
   set box [[$block findInst $name] getBBox]
   foreach layer $layers_across {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [$box yMax] [$box xMax] [ord::microns_to_dbu $die_top]
+      [$box xMin] [$box yMax] [$box xMax] $strip_top
+  }
+  foreach layer $strip_walls {
+    foreach x [list [$box xMin] [expr {[$box xMax] - $wall}]] {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        $x [$box yMax] [expr {$x + $wall}] $strip_top
+    }
   }
 }
+
+# The port band: the rows above the partitions, east of the top region.
+# The placer keeps out of it, and the clock stage puts the port buffers in
+# its top rows.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_bottom [expr {[$core yMax] - $port_band_rows * $row_height}]
+set partition_top [tcl::mathfunc::max {*}[lmap name $partition_order {[[$block findInst $name] getBBox] yMax}]]
+if {$band_bottom < $partition_top + [ord::microns_to_dbu $partition_halo]} {
+  error "port band of $port_band_rows rows overlaps the partitions' halo"
+}
+set band [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$top_region_width - $partition_halo}]] \
+  $partition_top [$core xMax] [$core yMax]]
+$band setSoft
 
 # Client pins straight above the channel's own pins, so the top's wires are
 # stubs. Mirrored channels give them in falling bit order.

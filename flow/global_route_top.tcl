@@ -22,25 +22,12 @@ read_sdc $::env(SDC)
 report_clock_times routed $timing_corners
 report_figures routed $timing_corners
 
-# Clock balance again on the routes, with each change legalized and routed
-global_route -start_incremental
-balance_clock [lindex $timing_corners 0] {
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-read_sdc $::env(SDC)
-report_clock_times balanced $timing_corners
 
-# Repair, then legalize and route again what moved
+# Repair, then legalize and route again what moved. Hold is repaired in the
+# ECO stage alone, on the extracted clock.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -93,9 +93,9 @@ proc clock_times {corner} {
     dict set times $name [list [expr {$early + $shortest}] [expr {($early + $late + $shortest + $longest) / 2}] \
       [expr {$late + $longest}] $early $late]
   }
-  foreach name $partition_order {
-    set net [get_nets -quiet clock_top_${name}_clk]
-    if {$net eq ""} {
+  foreach net [lsort [get_nets -quiet clock_top_*_clk]] {
+    set name [string range [get_name $net] 10 end-4]
+    if {[string match *_branch $name] || [string match *_run_* $name]} {
       continue
     }
     set flops [flop_arrivals $corner $net]
@@ -128,7 +128,8 @@ proc report_clock_times {stage corners} {
 
 # Balance
 # Each partition's flops are clocked at its pin's arrival plus the mean of
-# its view's shortest and longest clock tree paths. Delay cells are added or
+# its view's shortest and longest clock tree paths. A group of top flops
+# listed in clock_offsets is set that many ps from the common time. Delay cells are added or
 # taken away one at a time in front of the last trunk buffer of each
 # partition pin and tap, until every mean lies within half a cell of a
 # common time. The buffer keeps driving the pin, so the slew there, and with
@@ -207,6 +208,14 @@ proc remove_delay {inst} {
   odb::dbNet_destroy $output
 }
 
+proc clock_offset {name} {
+  global clock_offsets
+  if {[info exists clock_offsets] && [dict exists $clock_offsets $name]} {
+    return [dict get $clock_offsets $name]
+  }
+  return 0.0
+}
+
 proc balance_clock {corner estimate} {
   global balance_step balance_rounds
   set times [clock_times $corner]
@@ -227,7 +236,7 @@ proc balance_clock {corner estimate} {
       if {$name in $settled} {
         continue
       }
-      set want [expr {$target - [lindex $value 1]}]
+      set want [expr {$target + [clock_offset $name] - [lindex $value 1]}]
       set net [clock_target_net $name]
       set direction 0
       if {$want > $balance_step / 2} {
@@ -261,9 +270,11 @@ proc balance_clock {corner estimate} {
 
 # The same in one step, from arrivals that can't be estimated again before
 # the nets are routed: each target takes the number of cells nearest to its
-# distance from the common time
+# distance from the common time. Where partition_early_limit is set, a
+# partition takes the fewest cells that leave it no more than that before
+# the common time.
 proc balance_clock_once {corner} {
-  global balance_step
+  global balance_step partition_early_limit
   set times [clock_times $corner]
   set target [tcl::mathfunc::max {*}[lmap {name value} $times {
     if {[string match top_* $name]} {
@@ -274,7 +285,12 @@ proc balance_clock_once {corner} {
   set changed 0
   dict for {name value} $times {
     set net [clock_target_net $name]
-    set count [expr {round(($target - [lindex $value 1]) / $balance_step)}]
+    set want [expr {$target + [clock_offset $name] - [lindex $value 1]}]
+    if {[string match top_* $name] || ![info exists partition_early_limit]} {
+      set count [expr {round($want / $balance_step)}]
+    } else {
+      set count [expr {int(ceil(($want - $partition_early_limit) / $balance_step))}]
+    }
     if {$count < 0} {
       set count [expr {-min(-$count, [llength [delay_chain $net]])}]
     }
