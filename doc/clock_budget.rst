@@ -56,22 +56,34 @@ Trunk
 The ``clk`` pin at the north centre of the die drives a wire straight down over
 ``u_sched`` on M7 to the root buffer in the corridor. From the root, BUFx16f buffers at
 most 130 um apart run west and east to a node between each pair of channels and on to
-the channels' clock pins. The scheduler's pin is close to the root, so its branch runs
-out and back to take about the same mix of cell and wire delay as a channel branch. The
-top's flops hang on one tap for each partition span, each with a tree of its own under
-it. BUFx2 delay cells stand between the last trunk or tap buffer of a target and its
-input net. They are set in rounds on estimated wires after the tree, again on the global
-routes, and once more on the extracted wires after detailed routing, where the changed
-clock nets are routed again before the last timing repair.
+the channels' clock pins, on wide wires (0.16 um on M6 and M7). The scheduler's pin is
+close to the root, so its branch runs out and back to take about the same mix of cell and
+wire delay as a channel branch. The top's flops form twelve groups, each branching off
+the trunk where its partition's pin buffer does, with a tap and a tree of its own; the run
+record "Hold closure of the top" describes them and their offsets. BUFx2 delay cells
+stand between the last trunk or tap buffer of a target and its input net. They are set
+once, in three rounds on the extracted wires after detailed routing, with the changed
+clock nets routed again between the rounds and before the only hold repair.
+
+What the chip must deliver at ``clk``
+-------------------------------------
+
+The block's figures assume a clock at the ``clk`` pin with a slew of about 50 ps at SS
+and 25 ps at FF (the timing views' driving cell, a ``BUFx4`` in LVT), and no more than
+the 20 ps of setup and 8 ps of hold uncertainty that its constraints carry. The chip's
+spine should join the pin from the north, on M7 or above, at the middle of the north
+edge (x = 443.4 um). The pin's own wire is about 117 um of M7 down to the root buffer, so
+the spine sees about 15 fF. Every figure below counts from the pin, so the chip adds its
+own latency to the pin on top.
 
 Measured figures
 ----------------
 
-All figures are the flow's own, from ``make route route-rac_top`` on extracted wires after
-each level's ``5_eco`` stage (``build/LEVEL/5_eco.log``, lines starting ``after clock``),
-the partitions at commit b0a1172 and the top at commit abedc2b.
-The SRAM clock pins are estimates, because the kit's SRAM models have one typical view
-for every corner. Times are in ps: first / mean / last.
+Figures are the flow's own on extracted wires after each level's ``5_eco`` stage
+(``build/LEVEL/5_eco.log``, lines starting ``after clock``), from the release build of
+commit cb87848 (``make signoff`` on a clean clone). The SRAM clock pins are estimates,
+because the kit's SRAM models have one typical view for every corner. Times are in ps:
+first / mean / last.
 
 Partitions alone:
 
@@ -104,62 +116,41 @@ Partitions alone:
      - 22.6
      -
 
-The top on the partitions' views. A partition's row gives its pin (early to late) and
-its flops through the view:
+The top on the partitions' views (pins early to late, flops through the views):
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks
+   * - Partition
      - Pin at SS
      - Flops at SS
      - Pin at FF
      - Flops at FF
    * - ``u_channel0``
-     - 288.2 to 329.2
-     - 529.3 / 566.6 / 604.0
-     - 176.1 to 201.8
-     - 312.1 / 336.6 / 361.0
+     - 298.8 to 340.9
+     - 539.2 / 577.1 / 615.0
+     - 159.7 to 181.9
+     - 295.3 / 318.0 / 340.7
    * - ``u_channel1``
-     - 293.4 to 334.3
-     - 534.4 / 571.8 / 609.2
-     - 180.3 to 205.9
-     - 316.3 / 340.7 / 365.1
+     - 298.8 to 341.1
+     - 539.1 / 577.1 / 615.2
+     - 159.4 to 181.9
+     - 294.9 / 317.8 / 340.6
    * - ``u_sched``
-     - 320.2 to 364.0
-     - 531.0 / 571.6 / 612.1
-     - 199.2 to 226.8
-     - 314.4 / 343.2 / 371.9
+     - 312.0 to 352.4
+     - 522.8 / 561.6 / 600.4
+     - 178.7 to 202.2
+     - 293.9 / 320.6 / 347.3
    * - ``u_channel2``
-     - 280.9 to 318.6
-     - 521.9 / 557.6 / 593.3
-     - 170.7 to 194.3
-     - 306.6 / 330.0 / 353.4
+     - 302.6 to 345.3
+     - 543.3 / 581.5 / 619.8
+     - 164.3 to 187.4
+     - 300.1 / 323.3 / 346.4
    * - ``u_channel3``
-     - 296.9 to 339.4
-     - 537.1 / 575.3 / 613.4
-     - 173.6 to 198.4
-     - 309.1 / 333.1 / 357.1
-   * - Top flops by ``u_channel0``
-     -
-     - 565.4 / 565.5 / 565.5
-     -
-     - 328.2 / 328.6 / 328.8
-   * - Top flops by ``u_channel1``
-     -
-     - 552.9 / 558.2 / 562.0
-     -
-     - 312.2 / 316.4 / 320.0
-   * - Top flops by ``u_sched``
-     -
-     - 551.6 / 560.8 / 570.1
-     -
-     - 307.0 / 316.4 / 327.6
-   * - Top flops by ``u_channel2``
-     -
-     - 559.2 / 562.8 / 568.1
-     -
-     - 305.4 / 310.3 / 316.2
+     - 299.5 to 341.5
+     - 540.0 / 577.9 / 615.8
+     - 161.8 to 184.2
+     - 297.5 / 320.3 / 343.2
 
 .. list-table::
    :header-rows: 1
@@ -169,28 +160,25 @@ its flops through the view:
      - FF
      - Limit
    * - Latest flop
-     - 613.4 ps (``u_channel3``)
-     - 371.9 ps
+     - 619.8 ps (``u_channel2``)
+     - 347.3 ps
      - 640 ps: met
    * - Skew across the hierarchy
-     - 91.5 ps
-     - 66.5 ps
+     - 97.0 ps
+     - 56.8 ps
      - 120 ps: met
    * - Spread of the group means
-     - 17.7 ps
-     - 32.9 ps
+     - 50.2 ps
+     - 32.7 ps
      -
    * - Delay cells
-     - 17
+     - 44
      -
      -
 
-The group means lie within 17.7 ps at SS, less than one delay cell (about 29 ps with its
-wire on the routed top), which is as close as whole cells can set them. The balance is
-set at SS; at FF the trunk's share of each branch is smaller, and the means spread to
-32.9 ps.
+The channels sit 16 to 21 ps after the common time of 560.5 ps: the balance leaves no
+partition more than 4 ps before it, so that the client inputs, which count from the top's
+mean arrival, keep their setup at SS, and each channel took one delay cell. The top's
+groups sit 15 to 25 ps before the common time on purpose, and the line station on it.
 
-The project's flat clock report (``make own-checks``, clock items) judges the same limits
-on the flat design with every copy's parasitics, and the port pairs against the 40 ps
-aim. Its figures and any item that it misses are in the sign-off record of the levels
-(run record "Whole sign-off of every level").
+OWN_CLOCK_FIGURES

@@ -5,7 +5,8 @@ Before design work started, the plan was reviewed by working concrete cases thro
 step by step. Findings R1 to R11 come from the plan's review and S1 to S5 from a second
 review of the plan. Findings A1 to A6 come from further cases that we worked through the
 plan, covering area and pin counts against the floorplan, timing budgets, the clock and
-power plans and the design's hazards. Each finding has been fixed in the plan or the
+power plans and the design's hazards. Findings C1 to C9 come from a read of the routed
+design and its whole sign-off at commit abedc2b. Each finding has been fixed in the plan or the
 Eufaula-RAC interface unless the table gives a reason.
 
 Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
@@ -313,3 +314,76 @@ input. Problems that the runs found by themselves are described in the run recor
        port registers lie within 32.5 ps of their stations at SS and 34.5 ps at FF, inside
        the 40 ps aim, but the top's hold cells take 10.95% of its cell area (6,673 cells),
        over the 7% limit. Open (``hold_buffers_rac_top``).
+   * - C1
+     - The top has no rows north of the partitions, so the 1,316 client ports run straight
+       to channel pins and the sign-off's ``port_buffers`` item fails on each of them.
+     - Medium
+     - A band of six rows along the north core edge, taken from the corridor (34.38 um
+       instead of 36 um), holds one buffer for each client port. Walls of M2 and M4 at each
+       end of every strip and a fence keep other wires and cells out. The channel's
+       client-input window, derived again with the buffer in, would have widened, and a
+       channel rebuilt with it had a clock tree two levels deeper, so the window stays.
+     - Run record "Top closure: port band, reset release and the clock by branch": global
+       route without overflow, ``electrical`` passes with ``port_buffers``. Whole sign-off
+       in the run record "Whole sign-off and release".
+   * - C2
+     - DRC M4.S.2 fires at ``g_bank[0].g_slice[0]`` of two channels only, and the open item
+       blames the check for drawing the SRAM abstract.
+     - Medium
+     - The markers are the channel's own metal: a V4 landing on the SRAM's VDD bar 33 nm
+       from the wires on its pins, where an M5 strap crosses the pin edge, in every channel
+       copy (seeded runs found all four). The channel grid leaves out supply vias within
+       0.2 um of an SRAM's pin edge.
+     - Run record "DRC markers beside the SRAM pins"; whole sign-off ``drc``.
+   * - C3
+     - The main reset's release misses setup by 7.9 ps: the synchronizer is clocked about
+       100 ps after ``u_cdc`` on another branch and its output crosses about 20 repeaters.
+     - High
+     - A register stage beside each group of consumers (RTL), the synchronizer balanced in
+       its group like any other leaf, and an ECO setup margin of 25 ps, no smaller than the
+       measured gap between the flow's and the sign-off's parasitics.
+     - Testbench, all runs, with the reset rules of the interface. Run record "Top
+       closure": 129 ps of setup on the routed paths from the synchronizer.
+   * - C4
+     - The top balances at SS only; at FF the group means spread to 32.9 ps, which leaves
+       hold misses at ``u_channel1``'s client inputs and at the line outputs in flat timing.
+     - High
+     - Groups branch off the trunk beside their partition and reach their taps by short
+       runs and delay cells, like the partitions' own trees; the ECO balances on extracted
+       wires and reports both corners. The line station stays on the common time.
+     - Run record "Top closure"; flat timing in the run record "Whole sign-off and
+       release".
+   * - C5
+     - Hold cells take 10.95% of the top's cell area against 7%, on station hops and the
+       near channels' return outputs.
+     - Medium
+     - Stations share their partition's trunk, return stations are clocked 25 ps early and
+       other top groups 15 ps early (offsets with reasons in the run record), and hold is
+       repaired once, on the final clock.
+     - ``make hold-classes`` and the hold-buffer check; run records "Top closure" and
+       "Hold closure of the top".
+   * - C6
+     - Static IR drop at the top is 2.96% / 3.33% against its 2% share.
+     - High
+     - M7 pairs at 5.4 um over each partition with V6 at every pin strap, M8 over the pin
+       straps, M9 at a fifth of the bump pitch with three straps under each pad, and only
+       whole straps, which also removes the V7.M7.EN.1 marker.
+     - Run record "Power grid of the top over the partitions"; whole sign-off ``ir``.
+   * - C7
+     - The latest clock pin is 639.9 ps against 640 ps, on a typical-only SRAM model.
+     - Medium
+     - Wide wires on the trunk and the balance on extracted wires brought the latest flop
+       to 592.5 ps in the flow; holding every partition no earlier than the common time
+       (for the client inputs' setup) gave back most of that.
+     - Own clock report in the run record "Whole sign-off and release".
+   * - C8
+     - Flat timing across the hierarchy misses setup on the reset path and hold at the line
+       outputs.
+     - High
+     - Items C3 to C5.
+     - Own flat timing, both modes at SS and FF, on the sign-off's parasitics.
+   * - C9
+     - ``make signoff`` has never run as one command.
+     - Medium
+     - One run from a clean clone with an empty ``build/``.
+     - Run record "Whole sign-off and release".

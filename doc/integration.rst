@@ -41,6 +41,10 @@ Pins
      - None
      -
 
+Each client pin drives, or is driven by, one buffer in a band of six rows along the
+block's north core edge, right below the pin, and that buffer meets the channel's pin
+about 2 um further south. No other cell stands in the band.
+
 The block routes signals on M1 to M7 and carries power on M8 and M9, so the chip cannot
 route over it. Power enters only at the 75 ``VDD`` and 75 ``VSS`` pads on M9 listed in the
 Eufaula-RAC plan, section Power, and the chip's bumps must land on them.
@@ -49,14 +53,86 @@ Clocks and modes
 ----------------
 
 ``clk`` runs at 1.475 GHz (677.9 ps) and ``fabric_clk`` at 500 MHz, asynchronous to it.
-From the ``clk`` pin the block's tree reaches its flops and SRAMs at about 555 ps on
-average at SS and 325 ps at FF (at most 640 ps), which the chip's clock spine should take
-into account; the clock budget document gives the measured figures. The pin drives about 117
-um of M7 (about 17 fF) before the first buffer.
+From the ``clk`` pin the block's tree reaches its flops and SRAMs at about 565 ps on
+average at SS and 310 ps at FF (at most 640 ps), which the chip's clock spine should take
+into account; the clock budget document gives the measured figures and what the pin
+expects. The pin drives about 117 um of M7 (about 15 fF) before the first buffer.
 
 There are two modes. In ``func`` both clocks run at speed and ``scan_en`` and
 ``test_mode`` are 0. In ``shift`` both clock pins carry the 200 MHz scan clock and the 44
-scan chains shift. The scan shift simulation states each chain's length and polarity.
+scan chains shift.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Pins
+     - Clock
+     - Length (flops)
+   * - 0 to 7, 8 to 15, 16 to 23, 24 to 31
+     - ``scan_in[k]``, ``scan_out[k]``, through ``u_channel0`` to ``u_channel3``
+     - ``clk``
+     - 1,404 or 1,405
+   * - 32 to 39
+     - through ``u_sched``
+     - ``clk``
+     - 1,065
+   * - 40, 41
+     - the top's own flops
+     - ``clk``
+     - 1,896 and 1,897
+   * - 42, 43
+     - the top's own flops
+     - ``fabric_clk``
+     - 186
+
+The scan flops have only an inverted output, so each chain inverts at every stage; the
+scan shift simulation of the routed top shifts a pattern through every chain and states
+each chain's length and polarity. The flops of the reset synchronizers are in no chain.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers of the clock
+named, which the block's timing view carries. The chip must meet these windows there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, min / max (ps)
+     - Output, min / max (ps)
+   * - ``clientK_data``, ``clientK_valid``
+     - ``clk``
+     - 0 / 270
+     -
+   * - ``clientK_credit``, ``clientK_credit_init``
+     - ``clk``
+     -
+     - 0 / 305
+   * - ``line_data``, ``line_valid``
+     - ``clk``
+     -
+     - 0 / 305
+   * - ``frame_sync``
+     - ``clk``
+     - 0 / 370
+     -
+   * - ``ahb_*`` inputs, and ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - ``fabric_clk``
+     - 0 / 1000
+     - 0 / 1000
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - the scan clock
+     - 0 / 1000
+     - 0 / 1000
+
+``rst_n`` and ``fabric_rst_n`` are bounded to one period of their own clock from the pin
+to their synchronizers.
 
 Resets
 ------
@@ -65,6 +141,12 @@ Resets
 be asserted alone. Both clocks must keep running while a reset is low, because the logic
 behind the synchronizers resets synchronously. What each reset clears is given in the
 Eufaula-RAC interface, section Resets.
+
+Inside the block each synchronizer's output passes one register beside each group of
+logic that it resets, so a main reset takes effect one cycle later than it would without
+that stage. ``clientK_credit_init`` still rises at most 6 cycles after ``rst_n`` falls. The
+fabric side sees the main reset through its own synchronizer, and main-domain registers
+give ERROR until ``MAIN_RESET`` reads 0.
 
 Clients
 -------
@@ -152,6 +234,26 @@ Fixed latencies
 Inside the block a request returns its word in 6 cycles (at most 9) for all four channels,
 and the commit reaches all five partitions 3 cycles after the timer (at most 4). These do
 not change with the integration.
+
+Power
+-----
+
+Power enters at 75 ``VDD`` and 75 ``VSS`` bump pads of 16 um on M9, in a checkerboard of 30
+columns and 5 rows (Eufaula-RAC plan, section Power); each pad covers three M9 straps of
+its net. The block's static IR drop is within the 2.5% of each rail that the
+specification allows, of which the top takes at most 2% and a partition 0.5%; the figures
+are in the README. The chip must hold each pad at the nominal supply, with its own drop
+to the pads counted outside the block's share.
+
+DRC and the SRAMs
+-----------------
+
+The kit has no layout of its SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``), so their
+cells are empty in the GDS and the block's checks take them as their LEF pins. The kit's
+abstract puts each signal pin 24 nm from an M4 supply bar, under the 40 nm of rule M4.S.2;
+that lies inside the SRAM and is the memory vendor's to clear. The block keeps its own M4
+and vias 40 nm clear of those pins. The sign-off's DRC state of each level is in the
+README.
 
 Hand-off views
 --------------

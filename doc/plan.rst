@@ -415,8 +415,9 @@ From west to east it holds the top region, ``u_channel0``, ``u_channel1``, ``u_s
 ``u_channel2`` and ``u_channel3``, and a top corridor runs along the south edge under all
 of them. The plan's first estimate was a strip of about 930 by 155 um with partitions
 117 um tall, which the table below works through. The strip that the flow now uses,
-886.9 by 148.5 um with partitions 110.2 um tall and a corridor of 36 um, is derived from
-the utilization measured at RTL freeze (see Outlines).
+886.9 by 148.5 um with partitions 110.2 um tall and a corridor of 34.4 um, is derived from
+the utilization measured at RTL freeze (see Outlines). Six rows along the north core edge,
+above the partitions, hold a buffer for each client port (the port band).
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +519,7 @@ run record "RTL freeze and the derived outline". This is the fixed outline.
      - 93.312 x 110.16 um
      - 56.6% / 61.8%
    * - Strip
-     - 886.896 x 148.50 um (5.97:1), corridor 36 um
+     - 886.896 x 148.50 um (5.97:1), corridor 34.38 um and a port band of six rows
      -
 
 In each channel the ten SRAMs form a block of about 112 x 88 um on the return-port side,
@@ -758,7 +759,11 @@ current paths.
 
 The first plan had six pairs of sites 155 um apart. That pitch dropped far more than the
 top's 2.0% share on M9, which is thin, so the sites follow a checkerboard at about 30 um;
-the grid stage writes them for the sign-off's power sources.
+the grid stage writes them for the sign-off's power sources. Over each partition the top
+lays M7 pairs 5.4 um apart with vias at every crossing of the partition's M6 pin straps,
+M8 straps right over the pin straps, and M9 straps at a fifth of the bump pitch, so that
+three straps of a net pass under each pad (run record "Power grid of the top over the
+partitions").
 
 The SRAMs are taken at 1.5 mW per ``sram_256x64`` and 0.8 mW per ``sram_256x32``. That is
 15 mW in each channel (21 mA at 0.7 V), 1.6 mW in the scheduler and 61.6 mW for all 42.
@@ -794,5 +799,8 @@ Status
 The RTL is frozen at commit 956075d, and the outline was derived from the utilization
 measured on it (section "Outlines"). After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and its commit and run record give that reason. The
+one change since is the staged release of the main reset (section Resets), for the setup
+miss on the synchronizer's output in the top's sign-off (run record "Top closure: port
+band, reset release and the clock by branch"). The
 estimates of 0.13 um2 per cell and of the cell counts in the plan's first tables were
 replaced by the first synthesis.

@@ -1,5 +1,5 @@
 Top closure: port band, reset release and the clock by branch
-============================================================
+=============================================================
 
 The whole sign-off of the top at commit abedc2b left five classes open: port buffers on
 the client ports, setup on the main reset's release, hold at FF on client inputs and at
