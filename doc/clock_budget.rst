@@ -181,4 +181,41 @@ partition more than 4 ps before it, so that the client inputs, which count from 
 mean arrival, keep their setup at SS, and each channel took one delay cell. The top's
 groups sit 15 to 25 ps before the common time on purpose, and the line station on it.
 
-OWN_CLOCK_FIGURES
+The project's flat clock report (``make own-checks``, clock items) judges the same limits
+on the flat design with every copy's parasitics as the sign-off extracted them, and the
+port pairs against the 40 ps aim (release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Channel flops / SRAM clock pins, mean
+     - 273.3 / 282.1 ps
+     -
+     - 280 +/- 20 ps: met
+   * - Scheduler flops / SRAM clock pins, mean
+     - 238.1 / 235.3 ps
+     -
+     - 240 +/- 20 ps: met
+   * - Latest clock pin, flat
+     - 626.8 ps (an SRAM of ``u_channel2``, estimate)
+     - 370.8 ps
+     - 640 ps: met
+   * - Skew across the hierarchy, flat
+     - 57.6 ps
+     - 50.9 ps
+     - 120 ps: met
+   * - Skew in a channel / the scheduler
+     - 22.7 / 23.6 ps
+     - 16.0 / 23.5 ps
+     - 60 ps: met
+   * - Port registers against their stations
+     - 54.1 ps (532 of 4,105 pins over)
+     - 34.8 ps
+     - 40 ps aimed at: missed at SS, by the offsets set on purpose
+
+The latest clock pin is an SRAM clock pin, so it rests on the SRAM's typical-only model
+and is an estimate, as are the SRAM means above.

@@ -310,10 +310,12 @@ input. Problems that the runs found by themselves are described in the run recor
      - Hold the port registers to the 40 ps aim, clock each station from the trunk branch
        of its neighbouring partition, and check the top's hold-buffer area at its first
        clock tree.
-     - The clock report and the hold-buffer check on the routed top (commit abedc2b). The
-       port registers lie within 32.5 ps of their stations at SS and 34.5 ps at FF, inside
-       the 40 ps aim, but the top's hold cells take 10.95% of its cell area (6,673 cells),
-       over the 7% limit. Open (``hold_buffers_rac_top``).
+     - The clock report and the hold-buffer check on the routed top of the release run
+       (commit cb87848): the top's hold cells take 4.45% of its cell area (2,953 cells),
+       under the 7% limit, with each station branching beside its partition (finding
+       C5). Passes. The port registers lie 54.1 ps from their stations at SS, over the
+       40 ps aim, by the offsets that the clock sets on purpose
+       (``clock_skew_port_ss``).
    * - C1
      - The top has no rows north of the partitions, so the 1,316 client ports run straight
        to channel pins and the sign-off's ``port_buffers`` item fails on each of them.
@@ -324,8 +326,8 @@ input. Problems that the runs found by themselves are described in the run recor
        client-input window, derived again with the buffer in, would have widened, and a
        channel rebuilt with it had a clock tree two levels deeper, so the window stays.
      - Run record "Top closure: port band, reset release and the clock by branch": global
-       route without overflow, ``electrical`` passes with ``port_buffers``. Whole sign-off
-       in the run record "Whole sign-off and release".
+       route without overflow, ``electrical`` passes with ``port_buffers`` in the release run
+       (run record "Whole sign-off and release"). Passes.
    * - C2
      - DRC M4.S.2 fires at ``g_bank[0].g_slice[0]`` of two channels only, and the open item
        blames the check for drawing the SRAM abstract.
@@ -334,7 +336,8 @@ input. Problems that the runs found by themselves are described in the run recor
        from the wires on its pins, where an M5 strap crosses the pin edge, in every channel
        copy (seeded runs found all four). The channel grid leaves out supply vias within
        0.2 um of an SRAM's pin edge.
-     - Run record "DRC markers beside the SRAM pins"; whole sign-off ``drc``.
+     - Run record "DRC markers beside the SRAM pins"; the top's ``drc`` passes in the
+       release run. Passes.
    * - C3
      - The main reset's release misses setup by 7.9 ps: the synchronizer is clocked about
        100 ps after ``u_cdc`` on another branch and its output crosses about 20 repeaters.
@@ -343,7 +346,8 @@ input. Problems that the runs found by themselves are described in the run recor
        its group like any other leaf, and an ECO setup margin of 25 ps, no smaller than the
        measured gap between the flow's and the sign-off's parasitics.
      - Testbench, all runs, with the reset rules of the interface. Run record "Top
-       closure": 129 ps of setup on the routed paths from the synchronizer.
+       closure": 129 ps of setup on the routed paths from the synchronizer; the top's
+       ``slack`` passes in the release run. Passes.
    * - C4
      - The top balances at SS only; at FF the group means spread to 32.9 ps, which leaves
        hold misses at ``u_channel1``'s client inputs and at the line outputs in flat timing.
@@ -351,8 +355,8 @@ input. Problems that the runs found by themselves are described in the run recor
      - Groups branch off the trunk beside their partition and reach their taps by short
        runs and delay cells, like the partitions' own trees; the ECO balances on extracted
        wires and reports both corners. The line station stays on the common time.
-     - Run record "Top closure"; flat timing in the run record "Whole sign-off and
-       release".
+     - Run record "Top closure"; the top's hold at FF passes (+10.5 ps) and flat hold at
+       FF passes (+9.5 ps) in the release run. Passes.
    * - C5
      - Hold cells take 10.95% of the top's cell area against 7%, on station hops and the
        near channels' return outputs.
@@ -361,29 +365,34 @@ input. Problems that the runs found by themselves are described in the run recor
        other top groups 15 ps early (offsets with reasons in the run record), and hold is
        repaired once, on the final clock.
      - ``make hold-classes`` and the hold-buffer check; run records "Top closure" and
-       "Hold closure of the top".
+       "Hold closure of the top": 4.45%. Passes.
    * - C6
      - Static IR drop at the top is 2.96% / 3.33% against its 2% share.
      - High
      - M7 pairs at 5.4 um over each partition with V6 at every pin strap, M8 over the pin
        straps, M9 at a fifth of the bump pitch with three straps under each pad, and only
        whole straps, which also removes the V7.M7.EN.1 marker.
-     - Run record "Power grid of the top over the partitions"; whole sign-off ``ir``.
+     - Run record "Power grid of the top over the partitions"; the top's ``ir`` passes in
+       the release run (1.07% / 1.08%), the IR split 1.38% / 1.32%. Passes.
    * - C7
      - The latest clock pin is 639.9 ps against 640 ps, on a typical-only SRAM model.
      - Medium
      - Wide wires on the trunk and the balance on extracted wires brought the latest flop
        to 592.5 ps in the flow; holding every partition no earlier than the common time
        (for the client inputs' setup) gave back most of that.
-     - Own clock report in the run record "Whole sign-off and release".
+     - Own clock report in the run record "Whole sign-off and release": 626.8 ps, inside
+       640 ps but above the 620 ps aimed at. Open.
    * - C8
      - Flat timing across the hierarchy misses setup on the reset path and hold at the line
        outputs.
      - High
      - Items C3 to C5.
-     - Own flat timing, both modes at SS and FF, on the sign-off's parasitics.
+     - Own flat timing, both modes at SS and FF, on the sign-off's parasitics: setup misses
+       by 4.9 ps at ``u_timer.sync_q`` (``flat_timing_setup_func_ss``). Open.
    * - C9
      - ``make signoff`` has never run as one command.
      - Medium
      - One run from a clean clone with an empty ``build/``.
-     - Run record "Whole sign-off and release".
+     - Run record "Whole sign-off and release": channel and scheduler SIGNOFF PASS, the
+       top failed only the figure record, since renewed. Open until the top's whole run
+       passes.

@@ -43,3 +43,13 @@ signoff_whole,rac_sched,sign-off,4.2,0.0,9.5,n/a,0,5653,b0a1172
 signoff_whole (second top run),rac_top,sign-off,16.8,0.0,11.0,n/a,13,3857,4c5bb1f
 signoff_whole (reset buffers),rac_top,eco,5.4,0.0,5.4,1,0,3896,abedc2b
 signoff_whole (reset buffers),rac_top,sign-off,-7.9,-35.1,-0.65,n/a,13,3896,abedc2b
+top_closure (band and groups by branch),rac_top,eco,-32.2,-6342.2,13.2,0,0,4144,cb87848
+top_closure (hold in the ECO alone),rac_top,eco,-15.7,-262.7,12.3,0,0,4134,cb87848
+top_closure (return stations apart),rac_top,eco,-7.8,-49.3,12.5,0,0,3977,cb87848
+top_closure (balance in the ECO alone),rac_top,eco,1.4,0.0,13.5,0,0,3947,cb87848
+top_closure (new power grid),rac_top,eco,4.7,0.0,13.2,0,0,3884,cb87848
+top_closure (new power grid),rac_top,sign-off slack,-2.3,n/a,-3.9,n/a,n/a,3884,cb87848
+top_closure (runs straight to the taps),rac_top,eco,7.3,0.0,11.2,0,0,3912,cb87848
+top_closure (runs straight to the taps),rac_top,sign-off slack,-4.2,n/a,10.8,n/a,n/a,3912,cb87848
+top_closure (release configuration),rac_top,eco,6.7,0.0,10.7,0,0,3930,cb87848
+top_closure (release configuration),rac_top,sign-off slack,5.9,0.0,10.5,n/a,n/a,3930,cb87848

@@ -34,11 +34,11 @@ rac_top,core_area_um2,129472
 rac_top,die_area_um2,131704
 rac_top,excepted_endpoints,892
 rac_top,exceptions,17
-rac_top,hold_slack_ns,-0.000649
+rac_top,hold_slack_ns,0.010486
 rac_top,max_delays_ns,7.6779
 rac_top,period_ns,0.6779
 rac_top,power_mw,372.693
-rac_top,setup_slack_ns,-0.007903
+rac_top,setup_slack_ns,0.005853
 rac_top,synth_cells,11944
 rac_top,timed_endpoints,24984
 rac_top,wire_length_um,632832
