@@ -97,7 +97,9 @@ Own checks
 The floorplan and scan check, the scan shift simulation (44 chains, 1,961 bits each) and
 the four-state simulation (13 outputs known from cycle 6) passed in the same run. Both
 misses were not in the open items when the run started, so the run ended with
-``OWN CHECKS FAIL: 2 problems``; they are listed now, with their reasons.
+``OWN CHECKS FAIL: 2 problems``, and ``make`` stopped before ``own-checks-fails``; that
+target ran afterwards on the same build and passed (every check rejected its broken
+input). The misses are listed now, with their reasons.
 
 The port skew at SS is the offset that the top's clock sets on purpose: the return
 stations 25 ps and the other top groups 15 ps before the common time, and every channel
