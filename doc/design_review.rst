@@ -394,5 +394,5 @@ input. Problems that the runs found by themselves are described in the run recor
      - Medium
      - One run from a clean clone with an empty ``build/``.
      - Run record "Whole sign-off and release": channel and scheduler SIGNOFF PASS, the
-       top failed only the figure record, since renewed. Open until the top's whole run
-       passes.
+       top failed only the stale figure record and passed in a second whole run once it
+       was renewed. Open until one run from a clean clone passes at every level.

@@ -53,3 +53,4 @@ top_closure (runs straight to the taps),rac_top,eco,7.3,0.0,11.2,0,0,3912,cb8784
 top_closure (runs straight to the taps),rac_top,sign-off slack,-4.2,n/a,10.8,n/a,n/a,3912,cb87848
 top_closure (release configuration),rac_top,eco,6.7,0.0,10.7,0,0,3930,cb87848
 top_closure (release configuration),rac_top,sign-off slack,5.9,0.0,10.5,n/a,n/a,3930,cb87848
+top_second (renewed record),rac_top,sign-off,5.9,0.0,10.5,n/a,0,3930,cb87848

@@ -142,8 +142,9 @@ layout tool's.
 What was not run
 ----------------
 
-- ``signoff run --release`` at any level: the top did not give SIGNOFF PASS in the run
-  from the clean clone, so release 1.0 was not made.
+- ``signoff run --release`` at any level, and another ``make signoff`` from a clean clone
+  with the renewed record: the top did not give SIGNOFF PASS in the clean-clone run, and
+  the two own-check misses stand, so release 1.0 was not made.
 - The mutant and coverage figures are the whole runs' own (channel 30/30 and 20/20,
   scheduler 29/30 and 19/20, top 30/30 and 19/20; lines and branches 99.4/99.4%,
   100/97.6% and 98.8/97.7%).
@@ -151,5 +152,11 @@ What was not run
 Top after the record
 --------------------
 
-Not run when this record was written: a whole run of ``rac_top`` with the renewed figure
-record, on the same layout, is the next step.
+A whole run of ``rac_top`` (``signoff run signoff/rac_top.toml -j 8``, 00:16 to 01:20
+UTC) on the same build of the clean clone, with the renewed ``runs/signoff.csv``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rac_top: 31 passed; not applicable: frozen, antenna, faults
+
+Every level has now given SIGNOFF PASS on the layout of commit cb87848: the partitions in
+the ``make signoff`` run, the top in this second run after the record was renewed.
