@@ -42,11 +42,19 @@ foreach round {1 2 3} {
 report_clock_times balanced $timing_corners
 report_figures balanced $timing_corners
 
-# Repair on the new clock
+# Repair on the new clock, with the ECO's own margins. Flat timing counts an
+# input's budget from the mean arrival of every register, partitions
+# included, which lies later than the top's own mean, and its reference pin
+# shares no tree with a top register: the inputs that top registers capture
+# are repaired against a budget that is larger by that gap, and hold repair
+# keeps to it too. The SDC is read again before the figures below.
 set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+foreach {port budget} $flat_input_budgets {
+  set_input_delay -max [expr {$budget + $flat_input_margin}] {*}[at_mean_arrival clk] [get_ports $port]
+}
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
 route_changes $before $build_dir/5_eco_drc.rpt

@@ -49,8 +49,13 @@ foreach inst [$block getInsts] {
       dict set connections [[$iterm getMTerm] getName] $net
     }
   }
+  # A flop held in a region keeps it
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $new_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
   foreach {pin net} $connections {
     if {$pin eq "Q"} {
       set inverted [odb::dbNet_create $block "${name}_qn"]

@@ -127,3 +127,9 @@ set partition_early_limit 4.0
 # size in hand.
 set eco_setup_margin 25.0
 set eco_hold_margin 10.0
+# Inputs captured by top registers, with their budgets in the SDC (ps), and
+# the gap between flat timing and the top's own: frame_sync passed the top's
+# sign-off with +10.6 ps and missed flat timing by 4.9 ps on the same layout
+# (run record "Flat timing at the frame_sync pin").
+set flat_input_budgets {frame_sync 370}
+set flat_input_margin 20.0
