@@ -81,7 +81,10 @@ Measured figures
 
 Figures are the flow's own on extracted wires after each level's ``5_eco`` stage
 (``build/LEVEL/5_eco.log``, lines starting ``after clock``), from the release build of
-commit cb87848 (``make signoff`` on a clean clone). The SRAM clock pins are estimates,
+commit cb87848 (``make signoff`` on a clean clone). The release build of commit 9aacb2e
+has the same partitions and the same top tree and delay cells; only its ECO repair
+differs, and its group arrivals differ from the tables below by at most 1.9 ps at SS and
+1.5 ps at FF. The summary of the top below and the flat report are from 9aacb2e. The SRAM clock pins are estimates,
 because the kit's SRAM models have one typical view for every corner. Times are in ps:
 first / mean / last.
 
@@ -161,15 +164,15 @@ The top on the partitions' views (pins early to late, flops through the views):
      - Limit
    * - Latest flop
      - 619.8 ps (``u_channel2``)
-     - 347.3 ps
+     - 346.7 ps
      - 640 ps: met
    * - Skew across the hierarchy
-     - 97.0 ps
-     - 56.8 ps
+     - 97.7 ps
+     - 56.4 ps
      - 120 ps: met
    * - Spread of the group means
-     - 50.2 ps
-     - 32.7 ps
+     - 50.5 ps
+     - 32.8 ps
      -
    * - Delay cells
      - 44
@@ -183,7 +186,7 @@ groups sit 15 to 25 ps before the common time on purpose, and the line station o
 
 The project's flat clock report (``make own-checks``, clock items) judges the same limits
 on the flat design with every copy's parasitics as the sign-off extracted them, and the
-port pairs against the 40 ps aim (release run):
+port pairs against the 40 ps aim (release run of commit 9aacb2e):
 
 .. list-table::
    :header-rows: 1
@@ -201,20 +204,20 @@ port pairs against the 40 ps aim (release run):
      -
      - 240 +/- 20 ps: met
    * - Latest clock pin, flat
-     - 626.8 ps (an SRAM of ``u_channel2``, estimate)
-     - 370.8 ps
+     - 624.0 ps (an SRAM of ``u_channel2``, estimate)
+     - 369.9 ps
      - 640 ps: met
    * - Skew across the hierarchy, flat
-     - 57.6 ps
-     - 50.9 ps
+     - 59.0 ps
+     - 52.4 ps
      - 120 ps: met
    * - Skew in a channel / the scheduler
      - 22.7 / 23.6 ps
      - 16.0 / 23.5 ps
      - 60 ps: met
    * - Port registers against their stations
-     - 54.1 ps (532 of 4,105 pins over)
-     - 34.8 ps
+     - 54.4 ps (515 of 4,105 pins over)
+     - 36.6 ps
      - 40 ps aimed at: missed at SS, by the offsets set on purpose
 
 The latest clock pin is an SRAM clock pin, so it rests on the SRAM's typical-only model

@@ -311,9 +311,10 @@ input. Problems that the runs found by themselves are described in the run recor
        of its neighbouring partition, and check the top's hold-buffer area at its first
        clock tree.
      - The clock report and the hold-buffer check on the routed top of the release run
-       (commit cb87848): the top's hold cells take 4.45% of its cell area (2,953 cells),
+       (commit cb87848): the top's hold cells take 4.45% of its cell area (2,953 cells;
+       4.44% and 2,933 cells at commit 9aacb2e),
        under the 7% limit, with each station branching beside its partition (finding
-       C5). Passes. The port registers lie 54.1 ps from their stations at SS, over the
+       C5). Passes. The port registers lie 54.1 ps (54.4 ps at 9aacb2e) from their stations at SS, over the
        40 ps aim, by the offsets that the clock sets on purpose
        (``clock_skew_port_ss``).
    * - C1
@@ -344,7 +345,9 @@ input. Problems that the runs found by themselves are described in the run recor
      - High
      - A register stage beside each group of consumers (RTL), the synchronizer balanced in
        its group like any other leaf, and an ECO setup margin of 25 ps, no smaller than the
-       measured gap between the flow's and the sign-off's parasitics.
+       measured gap between the flow's and the sign-off's parasitics. The stage read that
+       margin only from commit 9aacb2e; before it, it repaired with the common 5 ps (run
+       record "Flat timing at the frame_sync pin").
      - Testbench, all runs, with the reset rules of the interface. Run record "Top
        closure": 129 ps of setup on the routed paths from the synchronizer; the top's
        ``slack`` passes in the release run. Passes.
@@ -380,19 +383,26 @@ input. Problems that the runs found by themselves are described in the run recor
      - Wide wires on the trunk and the balance on extracted wires brought the latest flop
        to 592.5 ps in the flow; holding every partition no earlier than the common time
        (for the client inputs' setup) gave back most of that.
-     - Own clock report in the run record "Whole sign-off and release": 626.8 ps, inside
-       640 ps but above the 620 ps aimed at. Open.
+     - Own clock report in the run record "Whole sign-off and release": 624.0 ps at commit
+       9aacb2e (626.8 ps at cb87848), inside 640 ps but above the 620 ps aimed at, after
+       three attempts (wide trunk, balance in the ECO alone, a BUFx24 trunk). Open.
    * - C8
      - Flat timing across the hierarchy misses setup on the reset path and hold at the line
        outputs.
      - High
-     - Items C3 to C5.
-     - Own flat timing, both modes at SS and FF, on the sign-off's parasitics: setup misses
-       by 4.9 ps at ``u_timer.sync_q`` (``flat_timing_setup_func_ss``). Open.
+     - Items C3 to C5, and for the ``frame_sync`` input an ECO repair against the gap
+       between flat timing and the top's own (run record "Flat timing at the frame_sync
+       pin").
+     - Own flat timing, both modes at SS and FF, on the sign-off's parasitics, in the
+       release run of commit 9aacb2e: setup +0.0 ps at SS (``u_channel3`` client input
+       ``lane_data[227]``, +0.01 ps), hold +6.3 ps at FF; the ``frame_sync`` path, which
+       missed by 4.9 ps at cb87848, is no longer among the 20 worst. Passes, with no margin
+       left at that client input (listed as a weakness).
    * - C9
      - ``make signoff`` has never run as one command.
      - Medium
      - One run from a clean clone with an empty ``build/``.
-     - Run record "Whole sign-off and release": channel and scheduler SIGNOFF PASS, the
-       top failed only the stale figure record and passed in a second whole run once it
-       was renewed. Open until one run from a clean clone passes at every level.
+     - Run record "Whole sign-off and release": one ``make signoff`` from a clean clone of
+       commit 9aacb2e gave SIGNOFF PASS at ``rac_channel``, ``rac_sched`` and ``rac_top``
+       and the own checks passed but the listed port skew (the clone of cb87848 before
+       had failed the top's figure record). Passes.

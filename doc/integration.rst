@@ -255,6 +255,26 @@ that lies inside the SRAM and is the memory vendor's to clear. The block keeps i
 and vias 40 nm clear of those pins. The sign-off's DRC state of each level is in the
 README.
 
+Open items
+----------
+
+These stand open in release 1.0 (commit 9aacb2e, run record "Whole sign-off and
+release"); none of them changes a pin, a window or a latency above.
+
+- The client inputs have no setup margin left in flat timing: ``client3_data[227]``
+  meets its 270 ps budget with +0.01 ps at SS. The chip must hold the client windows as
+  given, with nothing taken from the block's side.
+- The port registers lie up to 54.4 ps from their stations at SS against the 40 ps aimed
+  at, by the clock offsets that the top sets on purpose. It is inside the block and
+  covered by its sign-off.
+- The latest clock pin is 624.0 ps from ``clk`` at SS against the 620 ps aimed at
+  (640 ps limit); it is an SRAM clock pin, so the figure is an estimate.
+- A 400G client must return its credits within 9 cycles (Clients, above); at 14 cycles the
+  80-credit pool carries 1,327 Gb/s in all.
+- The SRAMs have no layout (DRC and the SRAMs, above).
+- The M8 supply pair in the port band lies 0.25 um apart, under the 1 um of rule M8.S.8;
+  the sign-off counts that rule among those that stock blocks break and does not judge it.
+
 Hand-off views
 --------------
 

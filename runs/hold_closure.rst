@@ -9,6 +9,13 @@ wires (``build/rac_top/5_eco.log``, lines starting ``after``), the hold cells by
 in the run record "Whole sign-off and release". The SRAM clock pins rest on the kit's
 typical-only SRAM model, so their figures are estimates.
 
+The release build of commit 9aacb2e has the same tree and the same delay cells: its ECO
+repairs with other margins (run record "Flat timing at the frame_sync pin"), and its
+group arrivals in the flow differ from the tables below by at most 1.9 ps at SS and
+1.5 ps at FF (latest flop 619.8 / 346.7 ps, group means within 50.5 / 32.8 ps). Its hold
+cells by class are in the section "Hold cells by class", and its sign-off and own-check
+figures in the run record "Whole sign-off and release".
+
 The tree
 --------
 
@@ -143,7 +150,7 @@ The hold cells of each level by the path that holds them, from its start to its 
      - Ports to the request unit 195.9 um2 (3.47%); request unit to itself 104.6 um2
        (1.85%); crossbar to request unit 37.9 um2
    * - ``rac_top``
-     - 2,953 cells, 174.8 um2, 4.45%
+     - 2,933 cells, 173.7 um2, 4.44% (commit 9aacb2e; 2,953 cells, 4.45% at cb87848)
      - ``u_channel1`` to its return stations 25.2 um2 (0.64%); ``u_channel2`` to its return
        stations 6.8 um2; scan hops inside the return and line stations 10.7 um2
 

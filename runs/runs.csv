@@ -54,3 +54,12 @@ top_closure (runs straight to the taps),rac_top,sign-off slack,-4.2,n/a,10.8,n/a
 top_closure (release configuration),rac_top,eco,6.7,0.0,10.7,0,0,3930,cb87848
 top_closure (release configuration),rac_top,sign-off slack,5.9,0.0,10.5,n/a,n/a,3930,cb87848
 top_second (renewed record),rac_top,sign-off,5.9,0.0,10.5,n/a,0,3930,cb87848
+frame_sync_pin (register beside its pin),rac_top,eco,-19.9,-23.7,12.8,n/a,n/a,4038,bf17ea1 with the region (not committed)
+frame_sync_pin (ECO against the flat gap),rac_top,eco,5.6,0.0,10.6,0,0,3911,9aacb2e
+frame_sync_pin (ECO against the flat gap),rac_top,sign-off slack,6.4,n/a,10.5,n/a,n/a,3911,9aacb2e
+signoff_release (make signoff),rac_channel,sign-off,12.2,n/a,10.0,n/a,0,7668,9aacb2e
+signoff_release (make signoff),rac_sched,sign-off,4.2,n/a,9.5,n/a,0,5653,9aacb2e
+signoff_release (make signoff),rac_top,sign-off,6.4,n/a,10.5,n/a,0,3912,9aacb2e
+signoff_release (--release),rac_channel,sign-off,12.2,n/a,10.0,n/a,0,7668,9aacb2e
+signoff_release (--release),rac_sched,sign-off,4.2,n/a,9.5,n/a,0,5653,9aacb2e
+signoff_release (--release),rac_top,sign-off,6.4,n/a,10.5,n/a,0,3912,9aacb2e

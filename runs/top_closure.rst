@@ -136,7 +136,8 @@ where it turns. Stronger trunk buffers (``BUFx24``) made the trunk slower, not f
      - 4.99%
      - 632.8
      - 42.2
-   * - Same, new power grid, ECO setup margin 25 ps
+   * - Same, new power grid, ECO setup margin 25 ps set (not read by the stage until
+       commit 9aacb2e, run record "Flat timing at the frame_sync pin")
      - +4.7
      - 3.64%
      - 595.1
