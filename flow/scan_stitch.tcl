@@ -111,12 +111,8 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 
-# Chains follow a serpentine through bands of rows, cut into equal parts, so
-# every chain covers one compact patch.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band [expr {$row_height * $scan_band_rows}]
-set report [open $build_dir/scan_chains.txt w]
-dict for {domain flops} $domains {
+# Flops in serpentine order through bands of rows
+proc serpentine {flops band} {
   set ordered {}
   foreach flop $flops {
     lassign [center $flop] x y
@@ -124,7 +120,41 @@ dict for {domain flops} $domains {
     set key [expr {$row % 2 ? -$x : $x}]
     lappend ordered [list $row $key $flop]
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $item 2}]
+}
+
+# Chains take the flops one clock branch after another: the flops on one
+# clock gate's output, or on the ungated clock, follow each other, so that a
+# hop crosses from one branch of the tree to another only where one branch
+# ends. Branches are taken in the serpentine order of their centres, and the
+# flops of a branch in serpentine order. The chains are cut into equal parts.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band [expr {$row_height * $scan_band_rows}]
+set report [open $build_dir/scan_chains.txt w]
+dict for {domain flops} $domains {
+  set branches {}
+  foreach flop $flops {
+    dict lappend branches [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {branch members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {$y / $band}]
+    lappend centres [list $row [expr {$row % 2 ? -$x : $x}] $branch]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+    lappend ordered {*}[serpentine [dict get $branches [lindex $item 2]] $band]
+  }
+  puts "scan domain $domain: [llength $flops] flops on [dict size $branches] clock branches"
   set ports [dict get $scan_chains $domain]
   set count [llength $ordered]
   set chain_count [llength $ports]

@@ -125,19 +125,21 @@ def main():
             seen += 1
             net = output_net(current)
             if net is None:
-                ends["unknown"] += 1
+                ends[("unknown", "data")] += 1
                 continue
             sinks = loads_of.get(net, []) + [pin for pin in nets.get(net, [])
                                              if pin[0] == "PIN" or pin[0] in partitions]
-            for sink, _ in sinks:
+            for sink, pin in sinks:
                 if is_buffer(sink):
                     stack.append(sink)
                 else:
-                    ends[unit_of(sink, masters, partitions)] += 1
+                    ends[(unit_of(sink, masters, partitions), "scan" if pin == "SI" else "data")] += 1
         return ends
 
     area = collections.defaultdict(float)
     count = collections.Counter()
+    kind_area = collections.defaultdict(float)
+    kind_count = collections.Counter()
     total_area = 0.0
     hold_area = 0.0
     for instance, master in components.items():
@@ -151,8 +153,10 @@ def main():
         hold_area += view["area"]
         start = start_of(instance)
         ends = ends_of(instance)
-        end = ends.most_common(1)[0][0] if ends else "unknown"
-        key = f"{start} -> {end}"
+        end, kind = ends.most_common(1)[0][0] if ends else ("unknown", "data")
+        key = f"{start} -> {end}" + (" (scan)" if kind == "scan" else "")
+        kind_area[kind] += view["area"]
+        kind_count[kind] += 1
         area[key] += view["area"]
         count[key] += 1
     if total_area == 0:
@@ -160,6 +164,10 @@ def main():
 
     print(f"hold cells {sum(count.values())}, {hold_area:.1f} um2, {100 * hold_area / total_area:.2f}% "
           f"of cell area {total_area:.1f} um2")
+    for kind, label in (("scan", "scan paths (ending at a scan input, shift mode)"),
+                        ("data", "functional paths (ending at any other pin)")):
+        print(f"{label}: {kind_count[kind]} cells, {kind_area[kind]:.1f} um2, "
+              f"{100 * kind_area[kind] / total_area:.2f}%")
     print(f"{'class':60s} {'cells':>6s} {'um2':>8s} {'share':>6s}")
     for key, value in sorted(area.items(), key=lambda item: -item[1])[:args.top]:
         print(f"{key:60s} {count[key]:6d} {value:8.1f} {100 * value / total_area:5.2f}%")
