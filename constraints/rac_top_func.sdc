@@ -13,6 +13,15 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The partitions' SRAMs take the partitions' own 10% each way. Their cells
+# are read only in flat timing, where the partitions' netlists stand in for
+# the views, which carry the derate already.
+set partition_srams [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
+if {[llength $partition_srams] > 0} {
+  set_timing_derate -cell_delay -early 0.90 $partition_srams
+  set_timing_derate -cell_delay -late 1.10 $partition_srams
+}
+
 # Scan shift and test mode are off in this mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -17,7 +17,7 @@ Budgets and limits
      - Budget or limit
      - Judged on
    * - ``rac_channel`` insertion, flops and SRAM clock pins
-     - 280 ps at SS, each mean within 20 ps (first 300 ps)
+     - 280 ps at SS, each mean at most 20 ps below and 15 ps above (first 300 ps)
      - the channel alone, extracted
    * - ``rac_sched`` insertion, flops and SRAM clock pins
      - 240 ps at SS, each mean within 20 ps
@@ -37,7 +37,11 @@ Budgets and limits
 
 The channel's budget was 300 ps while the trunk was planned at about 200 ps. The routed
 trunk takes about 285 ps at SS to a channel pin, so the channel's budget is now 280 ps,
-which keeps the latest flop inside 640 ps with room for the 20 ps tolerance.
+which keeps the latest flop inside 640 ps. The latest clock pin of release 1.0, an SRAM at
+624.0 ps, sat in a channel whose SRAM mean was 282.1 ps. A channel at 300 ps would put that
+pin at about 642 ps, so the channel's mean may pass its budget by 15 ps at most (about
+637 ps at that edge), while it may fall 20 ps below it. The scheduler keeps 20 ps each way,
+because its SRAMs are about 30 ps earlier from the pin.
 
 What the top assumes of a partition
 ------------------------------------

@@ -2,6 +2,7 @@
 set corner $::env(OWN_CORNER)
 set budget [expr {[info exists ::env(OWN_BUDGET)] ? $::env(OWN_BUDGET) : ""}]
 set tolerance $::env(OWN_BUDGET_TOLERANCE)
+set late_tolerance $::env(OWN_BUDGET_LATE)
 set insertion_limit $::env(OWN_INSERTION_LIMIT)
 set partition_limit $::env(OWN_PARTITION_SKEW)
 set hierarchy_limit $::env(OWN_HIERARCHY_SKEW)
@@ -104,8 +105,8 @@ if {$top ne "rac_top"} {
     foreach kind {flops SRAMs} key [list clock_budget_${top}_flops clock_budget_${top}_srams] {
       set times [dict get $groups "$top $kind"]
       set average [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set passed [expr {abs($average - $budget * 1e-12) <= $tolerance * 1e-12}]
-      judge $key $passed "mean [ps $average] ps against $budget +/- $tolerance ps, [spread $times] ($source_text)"
+      set passed [expr {$average >= ($budget - $tolerance) * 1e-12 && $average <= ($budget + $late_tolerance) * 1e-12}]
+      judge $key $passed "mean [ps $average] ps against $budget -$tolerance/+$late_tolerance ps, [spread $times] ($source_text)"
     }
   }
   close $report

@@ -23,6 +23,11 @@ OWN_PORT_SKEW := 40
 OWN_BUDGET_rac_channel := 280
 OWN_BUDGET_rac_sched := 240
 OWN_BUDGET_TOLERANCE := 20
+# A channel's latest SRAM pin sits about 342 ps after its clock pin's
+# arrival at the top, so its mean may pass the budget by 15 ps at most to
+# keep that pin inside 640 ps (the clock budget, "Budgets and limits")
+OWN_BUDGET_LATE_rac_channel := 15
+OWN_BUDGET_LATE_rac_sched := 20
 OWN_HOLD_LIMIT := 7
 OWN_IR_LIMIT := 2.5
 
@@ -97,7 +102,7 @@ own-run-$(1): own-views
 	@PLATFORM_DIR=$(PLATFORM_DIR) OWN_TOP=$(3) OWN_MODE=$(4) OWN_CORNER=$(5) OWN_OUT=$(OWN_BUILD)/$(1) \
 	  OWN_SDC=constraints/$(3)_$(4).sdc OWN_NETLISTS="$(foreach level,$(6),$(call own_netlist,$(level)))" \
 	  OWN_SPEFS="$(call own_spefs,$(6),$(5))" OWN_SOURCE="$(call own_text_$(own_source),$(6))" \
-	  OWN_BUDGET=$(7) OWN_BUDGET_TOLERANCE=$(OWN_BUDGET_TOLERANCE) OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
+	  OWN_BUDGET=$(7) OWN_BUDGET_TOLERANCE=$(OWN_BUDGET_TOLERANCE) OWN_BUDGET_LATE=$(OWN_BUDGET_LATE_$(3)) OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
 	  OWN_PARTITION_SKEW=$(OWN_PARTITION_SKEW) OWN_HIERARCHY_SKEW=$(OWN_HIERARCHY_SKEW) \
 	  OWN_PORT_SKEW=$(OWN_PORT_SKEW) timeout $(OWN_TIMEOUT) $(PNR) $(PNR_FLAGS) -exit $(2) \
 	  > $(OWN_BUILD)/$(1)/run.log 2>&1 || true
@@ -226,7 +231,7 @@ own-fails-clock-report: own-views
 	@PLATFORM_DIR=$(PLATFORM_DIR) OWN_TOP=rac_sched OWN_MODE=func OWN_CORNER=ss OWN_OUT=$(OWN_BAD)/clock \
 	  OWN_SDC=constraints/rac_sched_func.sdc OWN_NETLISTS="$(call own_netlist,rac_sched)" \
 	  OWN_SPEFS=".=$(call own_spef,rac_sched,ss)" OWN_SOURCE="budget of 150 ps" OWN_BUDGET=150 \
-	  OWN_BUDGET_TOLERANCE=$(OWN_BUDGET_TOLERANCE) OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
+	  OWN_BUDGET_TOLERANCE=$(OWN_BUDGET_TOLERANCE) OWN_BUDGET_LATE=$(OWN_BUDGET_LATE_rac_sched) OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
 	  OWN_PARTITION_SKEW=$(OWN_PARTITION_SKEW) OWN_HIERARCHY_SKEW=$(OWN_HIERARCHY_SKEW) OWN_PORT_SKEW=$(OWN_PORT_SKEW) \
 	  timeout $(OWN_TIMEOUT) $(PNR) $(PNR_FLAGS) -exit scripts/signoff/clock_report.tcl \
 	  > $(OWN_BAD)/clock/run.log 2>&1 && { echo "the clock report passed a budget of 150 ps"; exit 1; } || true
