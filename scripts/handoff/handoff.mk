@@ -30,23 +30,17 @@ handoff_made = mkdir -p $(1)/made && for file in $(2); do \
   printf 'commit %s\nsource %s %s\n' '$(handoff_commit)' $(3) $(4) > $(1)/made/$$file; done
 handoff_sum = sha256sum < $(1) | cut -d ' ' -f 1
 
-# Views of a level: file names, the files of one corner's session, the copies.
-# The routed levels are taken as they are: `make route route-rac_top` builds
-# them, and a missing database stops the hand-off.
-handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-handoff_top = $(filter rac_top,$(1))
-handoff_session_files = $(1)_$(2).spef $(if $(handoff_top),$(1)_$(2).lib) \
-  $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(2)),$(1).v $(if $(handoff_top),$(1).lef))
-handoff_copies = $(1).gds $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
-  $(if $(handoff_top),,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib))
-handoff_source = $(strip $(if $(filter %.gds,$(2)),$(BUILD)/$(1)/final.gds,$(if $(filter %.sdc,$(2)),constraints/$(2), \
-  $(if $(filter $(2),$(handoff_copies)),$(BUILD)/$(1)/$(2),$(BUILD)/$(1)/final.odb))))
+# Views of a level, by kind. The routed levels are taken as they are: `make
+# route route-rac_top` builds them, and a missing database stops the hand-off.
+handoff_gds = $(1).gds
+handoff_lef = $(1).lef
+handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
+handoff_netlist = $(1).v
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+handoff_files = $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlist) $(handoff_spefs) $(handoff_sdcs)
 
-# Generators for the manifest, by kind of view
-handoff_kind = $(strip $(if $(filter %.gds,$(2)),gds,$(if $(filter %.sdc,$(2)),sdc,$(if $(filter %.spef,$(2)),spef, \
-  $(if $(filter %.v,$(2)),netlist,$(if $(handoff_top),,copied_)$(if $(filter %.lef,$(2)),lef,lib))))))
-handoff_corner = $(if $(filter %_ss.lib %_ss.spef,$(2)),SS,$(if $(filter %_ff.lib %_ff.spef,$(2)),FF))
+# Generators for the manifest, by kind of view; CORNER stands for the view's corner
 handoff_text_gds := scripts/gds_merge.py in KLayout, from final.def with the cells' GDS (make route); copied
 handoff_text_sdc := the level's constraints of the mode; copied. It sources $(HANDOFF_SDC_HELPER)
 handoff_text_copied_lef := flow/views.tcl in the layout tool, view session at SS (make route): write_abstract_lef; copied
@@ -55,39 +49,23 @@ handoff_text_lef := flow/handoff.tcl in the layout tool, session at SS: write_ab
 handoff_text_lib := flow/handoff.tcl in the layout tool, session at CORNER with that corner alone, the partitions' views of that corner and no driving cell on the clock ports: write_timing_model
 handoff_text_netlist := flow/handoff.tcl in the layout tool, session at SS: write_verilog, power pins, taps and fill left out
 handoff_text_spef := flow/handoff.tcl in the layout tool, session at CORNER: extract_parasitics with the platform's rcx_patterns.rules, write_spef
-handoff_generator = $(subst CORNER,$(handoff_corner),$(handoff_text_$(handoff_kind)))
 handoff_spef_note := the platform has one set of extraction rules, rcx_patterns.rules with one model, which serves both \
   corners: the SS and FF files are each extracted in their corner's session with the same rules
+handoff_tag_ss := SS
+handoff_tag_ff := FF
 
-# Inputs of a corner's session: level, corner
-handoff_session_inputs = flow/handoff.tcl flow/corners.tcl flow/config/common.tcl flow/config/$(1).tcl \
-  constraints/$(1)_func.sdc $(HANDOFF_SDC_HELPER) $(BUILD)/$(1)/final.odb \
-  $(if $(handoff_top),flow/top_views.tcl $(foreach level,$(HANDOFF_PARTITIONS),$(BUILD)/$(level)/$(level)_$(2).lib))
-
-# One layout tool session for each corner, as the partitions' views are
-# written, since a view written with several corners loaded takes the slow
-# clock-to-output at every corner. A missing view runs its session again.
-define handoff_session_rules
-$(HANDOFF_BUILD)/$(1)/stamps/views_$(2).sha256: FORCE
-	$$(call content_stamp,$(call handoff_session_inputs,$(1),$(2)),$$(HANDOFF_LAYOUT_VERSION) $(2))
-
-$(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_session_files,$(1),$(2))) &: $(HANDOFF_BUILD)/$(1)/stamps/views_$(2).sha256
-	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
-	@echo "hand-off views of $(1) at $(2)"
-	@cd $(HANDOFF_BUILD)/$(1) && rm -f $(call handoff_session_files,$(1),$(2))
-	@before=$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb)); \
-	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) \
-	  SDC=constraints/$(1)_func.sdc timeout $(HANDOFF_TIMEOUT) $$(call handoff_layout,flow/handoff.tcl) \
-	  > $(HANDOFF_BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_BUILD)/$(1)/views_$(2).log; exit 1; }; \
-	[ "$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb))" = "$$$$before" ] \
-	  || { echo "$(BUILD)/$(1)/final.odb changed during the session of $(1) at $(2)"; exit 1; }; \
-	for file in $(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_session_files,$(1),$(2))); do \
-	  test -s $$$$file || { echo "the session of $(1) at $(2) wrote no $$$$file"; exit 1; }; done; \
-	$$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(call handoff_session_files,$(1),$(2)),$(BUILD)/$(1)/final.odb,$$$$before)
+# Each rule below records the source and generator of its views for the
+# manifest: level, file, source, kind of generator, corner
+define handoff_record
+handoff_source_$(1)/$(2) := $(3)
+handoff_generator_$(1)/$(2) := $$(subst CORNER,$(handoff_tag_$(5)),$$(handoff_text_$(4)))
 endef
 
-# A copy of a view that exists: level, file, source
+# A view copied from a file that exists: level, file, source, kind of
+# generator, corner
 define handoff_copy_rules
+$(call handoff_record,$(1),$(2),$(3),$(4),$(5))
+
 $(HANDOFF_BUILD)/$(1)/stamps/$(2).sha256: FORCE
 	$$(call content_stamp,$(3),copy)
 
@@ -96,13 +74,70 @@ $(HANDOFF_BUILD)/$(1)/$(2): $(HANDOFF_BUILD)/$(1)/stamps/$(2).sha256
 	  $$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(2),$(3),$$$$sum)
 endef
 
+# One layout tool session for a level at a corner, which writes the files
+# named, from the routed database: level, corner, files, inputs besides the
+# common ones. One session for each corner, as the partitions' views are
+# written, since a view written with several corners loaded takes the slow
+# clock-to-output at every corner. A missing view runs its session again.
+handoff_session_inputs = flow/handoff.tcl flow/corners.tcl flow/config/common.tcl flow/config/$(1).tcl \
+  constraints/$(1)_func.sdc $(HANDOFF_SDC_HELPER) $(BUILD)/$(1)/final.odb
+
+define handoff_session_rules
+$(HANDOFF_BUILD)/$(1)/stamps/views_$(2).sha256: FORCE
+	$$(call content_stamp,$(call handoff_session_inputs,$(1)) $(4),$$(HANDOFF_LAYOUT_VERSION) $(2))
+
+$(addprefix $(HANDOFF_BUILD)/$(1)/,$(3)) &: $(HANDOFF_BUILD)/$(1)/stamps/views_$(2).sha256
+	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
+	@echo "hand-off views of $(1) at $(2)"
+	@cd $(HANDOFF_BUILD)/$(1) && rm -f $(3)
+	@before=$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb)); \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) \
+	  SDC=constraints/$(1)_func.sdc timeout $(HANDOFF_TIMEOUT) $$(call handoff_layout,flow/handoff.tcl) \
+	  > $(HANDOFF_BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_BUILD)/$(1)/views_$(2).log; exit 1; }; \
+	[ "$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb))" = "$$$$before" ] \
+	  || { echo "$(BUILD)/$(1)/final.odb changed during the session of $(1) at $(2)"; exit 1; }; \
+	for file in $(addprefix $(HANDOFF_BUILD)/$(1)/,$(3)); do \
+	  test -s $$$$file || { echo "the session of $(1) at $(2) wrote no $$$$file"; exit 1; }; done; \
+	$$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(3),$(BUILD)/$(1)/final.odb,$$$$before)
+endef
+
+# GDS: the level's final.gds, copied
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rules,$(level),$(level).gds,$(BUILD)/$(level)/final.gds,gds)))
+
+# SDC: the project's constraints of each mode, copied
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_copy_rules,$(level),$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,sdc))))
+
+# LEF and Liberty of a partition: the views of its layout run, copied
+$(foreach level,$(HANDOFF_PARTITIONS), \
+  $(eval $(call handoff_copy_rules,$(level),$(level).lef,$(BUILD)/$(level)/$(level).lef,copied_lef)) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_copy_rules,$(level),$(level)_$(corner).lib,$(BUILD)/$(level)/$(level)_$(corner).lib,copied_lib,$(corner)))))
+
+# Netlist and SPEF of a partition: the session of each corner writes its
+# SPEF, and the one at the abstract corner the netlist too
+$(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_record,$(level),$(level)_$(corner).spef,$(BUILD)/$(level)/final.odb,spef,$(corner))) \
+  $(eval $(call handoff_session_rules,$(level),$(corner),$(level)_$(corner).spef \
+    $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(corner)),$(level).v)))) \
+  $(eval $(call handoff_record,$(level),$(level).v,$(BUILD)/$(level)/final.odb,netlist)))
+
+# The top: the session of each corner writes its SPEF and Liberty, over the
+# partitions' Liberty of that corner, and the one at the abstract corner the
+# netlist and LEF too
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_record,rac_top,rac_top_$(corner).spef,$(BUILD)/rac_top/final.odb,spef,$(corner))) \
+  $(eval $(call handoff_record,rac_top,rac_top_$(corner).lib,$(BUILD)/rac_top/final.odb,lib,$(corner))) \
+  $(eval $(call handoff_session_rules,rac_top,$(corner),rac_top_$(corner).spef rac_top_$(corner).lib \
+      $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(corner)),rac_top.v rac_top.lef), \
+    flow/top_views.tcl $(foreach level,$(HANDOFF_PARTITIONS),$(BUILD)/$(level)/$(level)_$(corner).lib))))
+$(eval $(call handoff_record,rac_top,rac_top.v,$(BUILD)/rac_top/final.odb,netlist))
+$(eval $(call handoff_record,rac_top,rac_top.lef,$(BUILD)/rac_top/final.odb,lef))
+
 # The level's views, its manifest, and the read-back of its LEF and Liberty
 # in OpenROAD and of its GDS in KLayout. A read-back writes a line a view and
 # a last line "end"; one that stops before it fails.
 define handoff_level_rules
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session_rules,$(1),$(corner))))
-$(foreach file,$(call handoff_copies,$(1)),$(eval $(call handoff_copy_rules,$(1),$(file),$(call handoff_source,$(1),$(file)))))
-
 handoff_views_$(1) := $(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_files,$(1)))
 
 $(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256: $$(handoff_views_$(1)) FORCE
@@ -112,7 +147,7 @@ $(HANDOFF_BUILD)/$(1)/manifest.txt: $(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256
 	@$(PYTHON) -B scripts/handoff/manifest.py --level $(1) --database $(BUILD)/$(1)/final.odb \
 	  --def $(BUILD)/$(1)/final.def --made $(HANDOFF_BUILD)/$(1)/made \
 	  $(foreach file,$(call handoff_files,$(1)),--view $(HANDOFF_BUILD)/$(1)/$(file) \
-	    --source $(call handoff_source,$(1),$(file)) --generator "$(call handoff_generator,$(1),$(file))") \
+	    --source $(handoff_source_$(1)/$(file)) --generator "$(handoff_generator_$(1)/$(file))") \
 	  --note "$(handoff_spef_note)" --out $$@
 
 $(HANDOFF_BUILD)/$(1)/stamps/readback_views.sha256: $(addprefix $(HANDOFF_BUILD)/$(1)/,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)) FORCE
