@@ -5,6 +5,7 @@ TOOL_THREADS := 8
 # Layout, simulation and equivalence, for flow/layout.mk and the test targets
 PNR := laypnr
 PNR_FLAGS := -threads $(TOOL_THREADS)
+PNR_OPTIONS := tools/layout_options.tcl
 SIM := poppy
 SIM_FLAGS := --threads $(TOOL_THREADS)
 
