@@ -5,6 +5,12 @@ set platform $::env(PLATFORM_DIR)
 source flow/config/common.tcl
 source flow/config/$level.tcl
 
+# Options of the layout tool's own, where the tool has them
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # The SRAMs have a single view, which every corner takes
 proc read_corners {corners} {
   global platform cell_flavors macro_libs

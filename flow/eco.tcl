@@ -25,7 +25,7 @@ foreach action $eco_actions {
       repair_timing -setup -setup_margin $setup_margin
     }
     hold {
-      repair_timing -hold -hold_margin $hold_margin
+      repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     }
     default {
       error "unknown ECO action '$action'"

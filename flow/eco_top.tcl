@@ -54,7 +54,7 @@ foreach {port budget} $flat_input_budgets {
   set_input_delay -max [expr {$budget + $flat_input_margin}] {*}[at_mean_arrival clk] [get_ports $port]
 }
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 route_changes $before $build_dir/5_eco_drc.rpt

@@ -41,7 +41,7 @@ define layout_run
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	$$(if $$(wildcard $$(PLATFORM_DIR)/lef),,$$(error PLATFORM_DIR must name the ASAP7 platform))
 	PLATFORM_DIR=$$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=$(LAYOUT_BUILD)/$(1) NETLIST=$(call layout_netlist,$(1)) \
-	  SDC=$(call layout_sdc,$(1)) $$(PNR) $$(PNR_FLAGS) -exit $(2) \
+	  SDC=$(call layout_sdc,$(1)) LAYOUT_OPTIONS=$$(PNR_OPTIONS) $$(PNR) $$(PNR_FLAGS) -exit $(2) \
 	  > $(LAYOUT_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
@@ -125,7 +125,7 @@ route_previous_5_route := 4_groute
 route_previous_5_eco := 5_route
 route_previous_6_final := 5_eco
 route_output = $(if $(filter 6_final,$(1)),final,$(1))
-route_common := flow/corners.tcl flow/figures.tcl flow/config/common.tcl
+route_common := flow/corners.tcl flow/figures.tcl flow/config/common.tcl $(PNR_OPTIONS)
 VIEW_CORNERS := ss ff tt
 ROUTE_CELL_FLAVORS := L R SL
 KLAYOUT_PYTHON ?= $(PYTHON)
@@ -199,7 +199,7 @@ top_previous_5_route := 4_groute
 top_previous_5_eco := 5_route
 top_previous_6_final := 5_eco
 top_output = $(if $(filter 6_final,$(1)),final,$(1))
-top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/config/common.tcl
+top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/config/common.tcl $(PNR_OPTIONS)
 top_views := $(foreach level,$(LAYOUT_PARTITIONS),$(foreach corner,ss ff,$(LAYOUT_BUILD)/$(level)/$(level)_$(corner).lib))
 
 define top_stage_rules
