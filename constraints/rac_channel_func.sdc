@@ -50,13 +50,11 @@ set client_outputs [get_ports {client_credit client_credit_init}]
 # to 36 ps of setup at SS and 31 ps of hold at FF that the channel alone does
 # not see. The top's port buffer (16 ps at SS, 8 ps at FF) takes part of the
 # setup allowance and gives back part of the hold one. The hold cells are
-# three times slower at SS than at FF, so every ps of hold margin costs about
-# three of setup: 50 ps early left 24 ps of hold at FF on the routed top and
-# missed setup at SS by 18 ps, and 40 ps missed it by 28 ps with this
-# outline's clock tree. A window of -25/320 ps, derived with the buffer in,
-# gave the channel a tree two levels deeper (304 ps against its 280 ps
-# budget), so the window stays.
+# two to three times slower at SS than at FF, so every ps of hold margin
+# costs two to three of setup. With hold repair that adds no padding, -30 ps
+# left the top's flow 6.2 ps of hold at FF at these inputs and over 39 ps of
+# setup at SS; -36 ps gives 12.0 ps and 23.1 ps.
 set_input_delay {*}$outside -max 300 $client_inputs
-set_input_delay {*}$outside -min -30 $client_inputs
+set_input_delay {*}$outside -min -36 $client_inputs
 set_output_delay {*}$outside -max 325 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs

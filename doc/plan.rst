@@ -635,13 +635,14 @@ such station because the partition itself touches the pins.
 The client inputs have no minimum delay outside, and their registers in the channel sit
 behind the whole top trunk, about 200 ps of clock at FF that the client's launch does not
 share. The 5% derates on that trunk and the offset between the channel's registers and
-the top's mean arrival take up to 45 ps of hold at FF. No cell can stand on the top's
-client wires, which run straight from the die edge to the channel pins, so the channel
-closes this hold itself: its constraints take the client inputs 40 ps early
-(``set_input_delay -min -40``). The hold cells that this adds are about three times
-slower at SS than at FF, so the same paths lose setup at SS. On the routed top a margin of
-50 ps left 24 ps of hold at FF and missed setup at SS by 18 ps (run record "Top clock
-balance and the client window"), so the margin is 40 ps.
+the top's mean arrival take up to 45 ps of hold at FF. The top's client wires carry only
+the port buffer in the band above the channel, so the channel closes this hold itself: its
+constraints take the client inputs 36 ps early (``set_input_delay -min -36``). The hold
+cells that this adds are two to three times slower at SS than at FF, so the same paths
+lose setup at SS. With hold repair that adds no padding beyond its margin, the routed
+top's flow gave the client inputs 12.0 ps of hold at FF and 23.1 ps of setup at SS with
+36 ps, against 6.2 ps and over 39 ps with 30 ps (run record "Hold repair without
+padding").
 
 Targets
 ~~~~~~~
