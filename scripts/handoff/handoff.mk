@@ -38,11 +38,16 @@ handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
 handoff_netlist = $(1).v
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-handoff_files = $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlist) $(handoff_spefs) $(handoff_sdcs)
+handoff_resolved_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
+handoff_files = $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlist) $(handoff_spefs) $(handoff_sdcs) \
+  $(handoff_resolved_sdcs)
 
 # Generators for the manifest, by kind of view; CORNER stands for the view's corner
 handoff_text_gds := scripts/gds_merge.py in KLayout, from final.def with the cells' GDS (make route); copied
 handoff_text_sdc := the level's constraints of the mode; copied. It sources $(HANDOFF_SDC_HELPER)
+handoff_text_resolved_sdc := scripts/handoff/resolve_sdc.tcl in OpenSTA, session at CORNER on the hand-off netlist and \
+  SPEF of that corner, at the top with the partitions' Liberty of that corner: the level's constraints of the mode, \
+  with each port delay counted from the clock arrival at CORNER at the register that at_mean_arrival names, and no source line
 handoff_text_copied_lef := flow/views.tcl in the layout tool, view session at SS (make route): write_abstract_lef; copied
 handoff_text_copied_lib := flow/views.tcl in the layout tool, view session at CORNER with that corner alone (make route): write_timing_model; copied
 handoff_text_lef := flow/handoff.tcl in the layout tool, session at SS: write_abstract_lef
@@ -51,6 +56,9 @@ handoff_text_netlist := flow/handoff.tcl in the layout tool, session at SS: writ
 handoff_text_spef := flow/handoff.tcl in the layout tool, session at CORNER: extract_parasitics with the platform's rcx_patterns.rules, write_spef
 handoff_spef_note := the platform has one set of extraction rules, rcx_patterns.rules with one model, which serves both \
   corners: the SS and FF files are each extracted in their corner's session with the same rules
+handoff_sdc_note := LEVEL_MODE.sdc are the project's own constraints and need $(HANDOFF_SDC_HELPER). \
+  LEVEL_MODE_CORNER.sdc need nothing else: read the file of one corner with the level's netlist and the SPEF of \
+  that corner, at the top with the partitions' Liberty of that corner, and its port delays hold for this layout alone
 handoff_tag_ss := SS
 handoff_tag_ff := FF
 
@@ -134,6 +142,45 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 $(eval $(call handoff_record,rac_top,rac_top.v,$(BUILD)/rac_top/final.odb,netlist))
 $(eval $(call handoff_record,rac_top,rac_top.lef,$(BUILD)/rac_top/final.odb,lef))
 
+# Resolved SDC of a level in one mode at one corner: an OpenSTA session on
+# the hand-off netlist and SPEF of that corner reads the project's
+# constraints and writes them with every port reference resolved, and with
+# the slack of each port under them. At the top the partitions are their
+# Liberty views.
+handoff_sdc_views = $(if $(filter-out $(HANDOFF_PARTITIONS),$(1)), \
+  $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(level)/$(level)_$(2).lib))
+handoff_sdc_design = $(HANDOFF_BUILD)/$(1)/$(1).v $(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef $(call handoff_sdc_views,$(1),$(2))
+handoff_sdc_env = PLATFORM_DIR=$(PLATFORM_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) \
+  SDC_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1).v SDC_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_$(3).spef \
+  SDC_VIEWS="$(strip $(call handoff_sdc_views,$(1),$(3)))"
+handoff_sdc_slacks = $(HANDOFF_BUILD)/$(1)/sdc_slacks/$(1)_$(2)_$(3).txt
+handoff_sdc_scripts := scripts/handoff/level_timing.tcl flow/config/common.tcl
+handoff_sdc_inputs = $(call handoff_sdc_design,$(1),$(3)) constraints/$(1)_$(2).sdc $(HANDOFF_SDC_HELPER) \
+  scripts/handoff/resolve_sdc.tcl $(handoff_sdc_scripts)
+
+define handoff_sdc_rules
+$(call handoff_record,$(1),$(1)_$(2)_$(3).sdc,constraints/$(1)_$(2).sdc,resolved_sdc,$(3))
+
+$(HANDOFF_BUILD)/$(1)/stamps/$(1)_$(2)_$(3).sdc.sha256: $(call handoff_sdc_design,$(1),$(3)) FORCE
+	$$(call content_stamp,$(call handoff_sdc_inputs,$(1),$(2),$(3)),$$(READBACK_VERSIONS))
+
+$(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc $(call handoff_sdc_slacks,$(1),$(2),$(3)) &: $(HANDOFF_BUILD)/$(1)/stamps/$(1)_$(2)_$(3).sdc.sha256
+	@echo "resolved SDC of $(1) $(2) at $(3)"
+	@mkdir -p $(HANDOFF_BUILD)/$(1)/sdc_slacks && rm -f $(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc $(call handoff_sdc_slacks,$(1),$(2),$(3))
+	@sum=$$$$($$(call handoff_sum,constraints/$(1)_$(2).sdc)); \
+	$(call handoff_sdc_env,$(1),$(2),$(3)) SDC_SOURCE=constraints/$(1)_$(2).sdc SDC_HELPER=$(HANDOFF_SDC_HELPER) \
+	  SDC_OUT=$(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc SDC_SLACKS=$(call handoff_sdc_slacks,$(1),$(2),$(3)) \
+	  timeout $(HANDOFF_TIMEOUT) $$(call readback_sta,scripts/handoff/resolve_sdc.tcl) \
+	  > $(HANDOFF_BUILD)/$(1)/sdc_slacks/$(1)_$(2)_$(3).log 2>&1 || true; \
+	for file in $(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc $(call handoff_sdc_slacks,$(1),$(2),$(3)); do \
+	  test -s $$$$file || { tail -5 $(HANDOFF_BUILD)/$(1)/sdc_slacks/$(1)_$(2)_$(3).log; \
+	    echo "the session of $(1) $(2) at $(3) wrote no $$$$file"; exit 1; }; done; \
+	$$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(1)_$(2)_$(3).sdc,constraints/$(1)_$(2).sdc,$$$$sum)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
 # The level's views, its manifest, and the read-back of its LEF and Liberty
 # in OpenROAD and of its GDS in KLayout. A read-back writes a line a view and
 # a last line "end"; one that stops before it fails.
@@ -148,7 +195,7 @@ $(HANDOFF_BUILD)/$(1)/manifest.txt: $(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256
 	  --def $(BUILD)/$(1)/final.def --made $(HANDOFF_BUILD)/$(1)/made \
 	  $(foreach file,$(call handoff_files,$(1)),--view $(HANDOFF_BUILD)/$(1)/$(file) \
 	    --source $(handoff_source_$(1)/$(file)) --generator "$(handoff_generator_$(1)/$(file))") \
-	  --note "$(handoff_spef_note)" --out $$@
+	  --note "$(handoff_spef_note)" --note "$(handoff_sdc_note)" --out $$@
 
 $(HANDOFF_BUILD)/$(1)/stamps/readback_views.sha256: $(addprefix $(HANDOFF_BUILD)/$(1)/,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)) FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^) $$(HANDOFF_TECH_LEF) scripts/handoff/readback_views.tcl,$$(READBACK_VERSIONS))
@@ -246,6 +293,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.tx
 	@! grep -l "has changed since" $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) \
 	  || { echo "sources changed during the hand-off: run it again"; exit 1; }
 	@echo "hand-off of $(HANDOFF_LEVELS) in $(HANDOFF_BUILD), every view read back"
+
 
 # Broken copies of the views, each of which its read-back must reject: the
 # LEF, Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against
