@@ -19,8 +19,11 @@ HANDOFF_ABSTRACT_CORNER := ss
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Every SDC sources this file
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+# Largest slack difference at a port between a resolved SDC and the
+# project's constraints, in ps
+HANDOFF_SDC_TOLERANCE := 0.5
 
-.PHONY: handoff flat-timing handoff-fails
+.PHONY: handoff handoff-sdc flat-timing handoff-fails
 
 # The commit of the work tree, and the record of a step's views: the commit
 # at which they were made and the source that they were made from, with its
@@ -145,8 +148,8 @@ $(eval $(call handoff_record,rac_top,rac_top.lef,$(BUILD)/rac_top/final.odb,lef)
 # Resolved SDC of a level in one mode at one corner: an OpenSTA session on
 # the hand-off netlist and SPEF of that corner reads the project's
 # constraints and writes them with every port reference resolved, and with
-# the slack of each port under them. At the top the partitions are their
-# Liberty views.
+# the slack of each port, which the read-back must find again. At the top
+# the partitions are their Liberty views.
 handoff_sdc_views = $(if $(filter-out $(HANDOFF_PARTITIONS),$(1)), \
   $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF_BUILD)/$(level)/$(level)_$(2).lib))
 handoff_sdc_design = $(HANDOFF_BUILD)/$(1)/$(1).v $(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef $(call handoff_sdc_views,$(1),$(2))
@@ -176,6 +179,13 @@ $(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc $(call handoff_sdc_slacks,$(1),$(2),$(3
 	  test -s $$$$file || { tail -5 $(HANDOFF_BUILD)/$(1)/sdc_slacks/$(1)_$(2)_$(3).log; \
 	    echo "the session of $(1) $(2) at $(3) wrote no $$$$file"; exit 1; }; done; \
 	$$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(1)_$(2)_$(3).sdc,constraints/$(1)_$(2).sdc,$$$$sum)
+
+$(HANDOFF_BUILD)/$(1)/stamps/readback_sdc_$(2)_$(3).sha256: $(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc \
+  $(call handoff_sdc_slacks,$(1),$(2),$(3)) $(call handoff_sdc_design,$(1),$(3)) FORCE
+	$$(call content_stamp,$$(filter-out FORCE,$$^) scripts/handoff/readback_sdc.tcl $(handoff_sdc_scripts),$$(READBACK_VERSIONS) $(HANDOFF_SDC_TOLERANCE))
+
+$(HANDOFF_BUILD)/$(1)/readback_sdc_$(2)_$(3).txt: $(HANDOFF_BUILD)/$(1)/stamps/readback_sdc_$(2)_$(3).sha256
+	$$(call handoff_readback_sdc,$(1),$(2),$(3),$(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc,$(call handoff_sdc_slacks,$(1),$(2),$(3)),$$@)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -218,6 +228,18 @@ define handoff_readback_views
 	  > $(basename $(4)).log 2>&1 || true
 	@grep -h -e "^PASS" -e "^FAIL" $(basename $(4)).log || true
 	@test "$$(tail -n 1 $(4) 2>/dev/null)" = end || { tail -5 $(basename $(4)).log; echo "the read-back of $(2) stopped"; exit 1; }
+endef
+
+# Read-back of a resolved SDC in a session that refuses the sign-off's
+# helper: level, mode, corner, SDC, the project's slacks, lines
+define handoff_readback_sdc
+	@mkdir -p $(dir $(6)) && rm -f $(6)
+	@$(call handoff_sdc_env,$(1),$(2),$(3)) READBACK_SDC=$(4) READBACK_SLACKS=$(5) \
+	  READBACK_HIDDEN=$(patsubst %/,%,$(dir $(HANDOFF_SDC_HELPER))) READBACK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	  READBACK_OUT=$(6) timeout $(HANDOFF_TIMEOUT) $(call readback_sta,scripts/handoff/readback_sdc.tcl) \
+	  > $(basename $(6)).log 2>&1 || true
+	@grep -h -e "^PASS" -e "^FAIL" $(basename $(6)).log || true
+	@test "$$(tail -n 1 $(6) 2>/dev/null)" = end || { tail -5 $(basename $(6)).log; echo "the read-back of $(4) stopped"; exit 1; }
 endef
 
 define handoff_readback_gds
@@ -279,7 +301,10 @@ handoff_flat_views = $(foreach level,$(HANDOFF_LEVELS), \
   $(foreach corner,$(HANDOFF_CORNERS),--view \
     "$(level)=spef_$(corner)=$(HANDOFF_BUILD)/$(level)/$(level)_$(corner).spef=$(FLAT_BUILD)/func_$(corner)=read at $(call handoff_where,$(level))")) \
   --view "rac_top=sdc_func=$(call flat_sdc,func)=$(FLAT_BUILD)/func_ss=read as the flat design's constraints"
-handoff_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/readback_views.txt $(HANDOFF_BUILD)/$(level)/readback_gds.txt)
+handoff_sdc_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_BUILD)/$(level)/readback_sdc_$(mode)_$(corner).txt)))
+handoff_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/readback_views.txt $(HANDOFF_BUILD)/$(level)/readback_gds.txt) \
+  $(handoff_sdc_readbacks)
 
 # Views, manifests and read-backs; any view that fails to read fails the target
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) $(handoff_readbacks) \
@@ -294,12 +319,21 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.tx
 	  || { echo "sources changed during the hand-off: run it again"; exit 1; }
 	@echo "hand-off of $(HANDOFF_LEVELS) in $(HANDOFF_BUILD), every view read back"
 
+# The resolved SDC alone: each case against the project's constraints
+handoff-sdc: $(handoff_sdc_readbacks)
+	@for file in $^; do \
+	  grep -v '^end$$' $$file; [ "$$(tail -n 1 $$file)" = end ] || echo "fail $$file  unfinished"; \
+	done > $(HANDOFF_BUILD)/readback_sdc.txt
+	@cat $(HANDOFF_BUILD)/readback_sdc.txt
+	@! grep -q '^fail' $(HANDOFF_BUILD)/readback_sdc.txt || { echo "resolved SDC differs from the project's: $(HANDOFF_BUILD)/readback_sdc.txt"; exit 1; }
+	@echo "resolved SDC: $(words $^) cases agree with the project's constraints within $(HANDOFF_SDC_TOLERANCE) ps at every port"
 
 # Broken copies of the views, each of which its read-back must reject: the
 # LEF, Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against
-# the Liberty, the GDS against the LEF outline, and the flat timing, which
-# must fail on a missing netlist, a cut SPEF and a copy given another level's
-# SPEF
+# the Liberty, the GDS against the LEF outline, the flat timing, which must
+# fail on a missing netlist, a cut SPEF and a copy given another level's
+# SPEF, and the read-back of a resolved SDC, which must fail on a clock
+# arrival 2 ps late, a source line and a missing table of the project's slacks
 handoff_view = $(HANDOFF_BUILD)/$(1)/$(2)
 handoff_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
@@ -355,4 +389,18 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level)))
 	$(call handoff_flat_fails,spef_cut,$(flat_netlists),$(call handoff_bad_spefs,$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef),rac_channel=spef_ss=$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
 	@echo "flat timing with the scheduler's SPEF at u_channel2"
 	$(call handoff_flat_fails,spef_other,$(flat_netlists),$(call handoff_bad_spefs,$(call handoff_view,rac_sched,rac_sched_ss.spef)),rac_channel=spef_ss=$(call handoff_view,rac_sched,rac_sched_ss.spef))
+	@echo "resolved SDC with the clock arrival 2 ps late"
+	@mkdir -p $(HANDOFF_BAD)/sdc_late
+	@awk '$$1 == "set" && $$2 == "clk_arrival_max" { $$3 += 2 } { print }' \
+	  $(call handoff_view,rac_channel,rac_channel_func_ss.sdc) > $(HANDOFF_BAD)/sdc_late/rac_channel_func_ss.sdc
+	$(call handoff_readback_sdc,rac_channel,func,ss,$(HANDOFF_BAD)/sdc_late/rac_channel_func_ss.sdc,$(call handoff_sdc_slacks,rac_channel,func,ss),$(HANDOFF_BAD)/sdc_late/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/sdc_late/lines.txt,rac_channel sdc_func_ss,differ by more than)
+	@echo "resolved SDC that sources the sign-off's helper"
+	@mkdir -p $(HANDOFF_BAD)/sdc_helper
+	@sed '2i source $(HANDOFF_SDC_HELPER)' $(call handoff_view,rac_sched,rac_sched_shift_ff.sdc) > $(HANDOFF_BAD)/sdc_helper/rac_sched_shift_ff.sdc
+	$(call handoff_readback_sdc,rac_sched,shift,ff,$(HANDOFF_BAD)/sdc_helper/rac_sched_shift_ff.sdc,$(call handoff_sdc_slacks,rac_sched,shift,ff),$(HANDOFF_BAD)/sdc_helper/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/sdc_helper/lines.txt,rac_sched sdc_shift_ff,names $(patsubst %/,%,$(dir $(HANDOFF_SDC_HELPER))))
+	@echo "resolved SDC without the project's slacks"
+	$(call handoff_readback_sdc,rac_top,func,ff,$(call handoff_view,rac_top,rac_top_func_ff.sdc),$(HANDOFF_BAD)/sdc_slacks/rac_top_func_ff.txt,$(HANDOFF_BAD)/sdc_slacks/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/sdc_slacks/lines.txt,rac_top sdc_func_ff,not run: missing)
 	@echo "every read-back rejects its broken view"
