@@ -6,8 +6,9 @@ step by step. Findings R1 to R11 come from the plan's review and S1 to S5 from a
 review of the plan. Findings A1 to A6 come from further cases that we worked through the
 plan, covering area and pin counts against the floorplan, timing budgets, the clock and
 power plans and the design's hazards. Findings C1 to C9 come from a read of the routed
-design and its whole sign-off at commit abedc2b. Each finding has been fixed in the plan or the
-Eufaula-RAC interface unless the table gives a reason.
+design and its whole sign-off at commit abedc2b, and H1 from a read of the hand-off views.
+Each finding has been fixed in the plan or the Eufaula-RAC interface unless the table gives
+a reason.
 
 Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
 runs pass at commit 956075d, with ``bash tb/run.sh`` and with the sign-off command's bench
@@ -406,3 +407,20 @@ input. Problems that the runs found by themselves are described in the run recor
        commit 9aacb2e gave SIGNOFF PASS at ``rac_channel``, ``rac_sched`` and ``rac_top``
        and the own checks passed but the listed port skew (the clone of cb87848 before
        had failed the top's figure record). Passes.
+   * - H1
+     - The hand-off SDC cannot be read away from this machine. Every file sources the
+       sign-off's ``/opt/signoff/sdc.tcl`` and takes its port references from
+       ``at_mean_arrival``, so an integrator without that file loses every port
+       constraint, and one who reads it into a chip netlist gets a reference taken from
+       the chip's registers.
+     - High
+     - ``make handoff`` also writes each level's constraints resolved for each mode and
+       corner, with no ``source`` line. The clock arrival at the reference register is
+       given as numbers, and each port delay is stated against the clock itself with that
+       arrival in it (Eufaula-RAC integration notes, section Hand-off views).
+     - The read-back of the resolved SDC in ``make handoff`` (``make handoff-sdc``), in an
+       OpenSTA session that refuses the sign-off's folder. In all 12 cases every port
+       has the same worst setup and hold slack as under the project's constraints on the
+       same netlist and SPEF, within 0.5 ps (largest difference 0.001 ps). ``make
+       handoff-fails`` shows it rejecting an arrival 2 ps late, a ``source`` line and a
+       missing slack table. Passes.

@@ -296,9 +296,26 @@ Make builds the views from a clean checkout into ``build/``. None of them is com
    * - SPEF
      - Parasitics of each level for each corner
    * - SDC
-     - Constraints of ``rac_top`` for each mode (``func``, ``shift``)
+     - Constraints of each level for each mode (``func``, ``shift``), as the project keeps
+       them and resolved for each corner
    * - Clock budget
      - Insertion delay from the ``clk`` pin to flops and SRAM clock pins of each level
+
+The project's constraints count every port budget from the clock arrival at one register
+of the level, the one nearest the mean, which a procedure of the sign-off tools finds once
+the clock tree is built. Away from this project the resolved files are read instead, one
+for each level, mode and corner (``rac_top_func_ss.sdc``, for example). Each gives that
+register's rising clock arrival at its corner as two numbers per clock. The latest
+(``clk_arrival_max``) goes with the -max delays and the earliest (``clk_arrival_min``) with
+the -min delays, and every input and output delay is stated against the clock itself,
+with the arrival added to an input delay and taken from an output delay. The register can
+differ between corners and modes, so a run with several corners gives each corner its own
+file. We read a file with the level's netlist and the SPEF of the same corner, and for
+``rac_top`` with the partitions' Liberty of that corner. The file propagates the clocks
+itself. Its figures belong to this layout, so a chip reads them as they are and never
+measures them again on its own registers. ``make handoff`` reads every file back in OpenSTA
+without the sign-off's files, and each port must show the same worst setup and hold slack
+as under the project's constraints, within 0.5 ps.
 
 The kit's SRAM models are typical only, so the timing of paths through the SRAMs in these
 views is an estimate. The README states whether the block is signed off.
