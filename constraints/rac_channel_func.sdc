@@ -51,10 +51,10 @@ set client_outputs [get_ports {client_credit client_credit_init}]
 # not see. The top's port buffer (16 ps at SS, 8 ps at FF) takes part of the
 # setup allowance and gives back part of the hold one. The hold cells are
 # two to three times slower at SS than at FF, so every ps of hold margin
-# costs two to three of setup. With hold repair that adds no padding, -30 ps
-# left the top's flow 6.2 ps of hold at FF at these inputs and over 39 ps of
-# setup at SS; -36 ps gives 12.0 ps and 23.1 ps.
+# costs two to three of setup. Windows of -33 to -36 ps gave the top's own
+# timing 3 to 12 ps of hold at FF but left flat timing short of setup at
+# SS, whose reference lies later, so the window stays at -30 ps.
 set_input_delay {*}$outside -max 300 $client_inputs
-set_input_delay {*}$outside -min -36 $client_inputs
+set_input_delay {*}$outside -min -30 $client_inputs
 set_output_delay {*}$outside -max 325 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs

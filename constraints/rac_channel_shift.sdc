@@ -40,7 +40,7 @@ set client_inputs [get_ports {client_data client_valid}]
 set client_outputs [get_ports {client_credit client_credit_init}]
 # Tighter than the top asks, for the top's clock tree, as in the functional mode
 set_input_delay {*}$outside -max 300 $client_inputs
-set_input_delay {*}$outside -min -36 $client_inputs
+set_input_delay {*}$outside -min -30 $client_inputs
 set_output_delay {*}$outside -max 325 $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs
 

@@ -637,12 +637,13 @@ behind the whole top trunk, about 200 ps of clock at FF that the client's launch
 share. The 5% derates on that trunk and the offset between the channel's registers and
 the top's mean arrival take up to 45 ps of hold at FF. The top's client wires carry only
 the port buffer in the band above the channel, so the channel closes this hold itself: its
-constraints take the client inputs 36 ps early (``set_input_delay -min -36``). The hold
+constraints take the client inputs 30 ps early (``set_input_delay -min -30``). The hold
 cells that this adds are two to three times slower at SS than at FF, so the same paths
-lose setup at SS. With hold repair that adds no padding beyond its margin, the routed
-top's flow gave the client inputs 12.0 ps of hold at FF and 23.1 ps of setup at SS with
-36 ps, against 6.2 ps and over 39 ps with 30 ps (run record "Hold repair without
-padding").
+lose setup at SS. Flat timing counts the client inputs from the mean of every register,
+partitions included, which lies about 23 ps later at SS than the top's own mean, so the
+window is bounded by flat setup at SS on one side and by the top's own hold at FF on the
+other. Windows of 33 to 36 ps left flat setup short (run record "Hold repair without
+padding"), and 30 ps is kept.
 
 Targets
 ~~~~~~~

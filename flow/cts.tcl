@@ -20,16 +20,27 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   set logic 0
+  set buffers {}
   foreach iterm [$net getITerms] {
     set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
-    if {[$iterm isInputSignal] && $cell ne "" && ![get_property [lindex $cell 0] is_buffer]
-        && ![get_property [lindex $cell 0] is_inverter] && ![get_property [lindex $cell 0] is_sequential]} {
+    if {![$iterm isInputSignal] || $cell eq ""} {
+      continue
+    }
+    if {[get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter]} {
+      lappend buffers [$iterm getInst]
+    } elseif {![get_property [lindex $cell 0] is_sequential]} {
       set logic 1
     }
   }
   if {$logic} {
     set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer]
     incr port_buffers
+  } else {
+    # A buffer that placement left on the port serves as its port buffer,
+    # and repair would otherwise take it out (ret0_valid in the scheduler)
+    foreach inst $buffers {
+      $inst setDoNotTouch 1
+    }
   }
 }
 puts "port buffers: $port_buffers"

@@ -114,11 +114,12 @@ set balance_buffer BUFx2_ASAP7_75t_R
 set balance_step 29.0
 set balance_rounds 10
 # The client inputs count from the top's mean arrival, and a channel clocked
-# early takes that from their setup. With the channels that set the common
-# time left on it, their client inputs missed setup at SS by 8.9 ps in the
-# flow, so every partition now sits at least 12 ps after the common time,
-# which gives those two channels one delay cell, as the others have.
-set partition_early_limit -12.0
+# early takes that from their setup: with every partition within half a
+# step of the common time, the earliest channel's inputs missed setup at SS
+# by 4.2 ps in sign-off. The ECO's balance leaves no partition more than
+# this many ps early. Holding every partition 12 ps after the common time
+# put the latest flop at 664.6 ps in sign-off, over the 640 ps limit.
+set partition_early_limit 4.0
 
 # ECO on the routed top. The flow's extraction read the main reset's path
 # 13 ps faster, a 450 um path from u_channel3 to the fill monitor about
@@ -133,3 +134,8 @@ set eco_hold_margin 10.0
 # (run record "Flat timing at the frame_sync pin").
 set flat_input_budgets {frame_sync 370}
 set flat_input_margin 20.0
+# Hold repair at the top keeps its padding. Without it, a scan hop from
+# the u_sched branch into the return3 station read 14.6 ps of hold in the
+# flow and -9.6 ps in sign-off at FF, where its capture clock came 28 ps
+# later, and line_data missed hold in flat timing.
+set hold_padding 1
