@@ -13,17 +13,20 @@ HANDOFF_TIMEOUT := 1800
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON)
 
-# The session of this corner writes the netlist and the top's LEF, as
-# abstract_corner in flow/config/common.tcl
+# The session of this corner writes the top's LEF, as abstract_corner in
+# flow/config/common.tcl
 HANDOFF_ABSTRACT_CORNER := ss
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Every SDC sources this file
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+# Where `make signoff` leaves each level's run, with the netlist and SPEF
+# that it timed and a copy of the DEF that it read
+HANDOFF_SIGNOFF := $(BUILD)/signoff
 # Largest slack difference at a port between a resolved SDC and the
 # project's constraints, in ps
 HANDOFF_SDC_TOLERANCE := 0.5
 
-.PHONY: handoff handoff-sdc flat-timing handoff-fails
+.PHONY: handoff handoff-sdc flat-timing handoff-fails $(addprefix handoff-signoff-,$(HANDOFF_LEVELS))
 
 # The commit of the work tree, and the record of a step's views: the commit
 # at which they were made and the source that they were made from, with its
@@ -54,11 +57,15 @@ handoff_text_resolved_sdc := scripts/handoff/resolve_sdc.tcl in OpenSTA, session
 handoff_text_copied_lef := flow/views.tcl in the layout tool, view session at SS (make route): write_abstract_lef; copied
 handoff_text_copied_lib := flow/views.tcl in the layout tool, view session at CORNER with that corner alone (make route): write_timing_model; copied
 handoff_text_lef := flow/handoff.tcl in the layout tool, session at SS: write_abstract_lef
-handoff_text_lib := flow/handoff.tcl in the layout tool, session at CORNER with that corner alone, the partitions' views of that corner and no driving cell on the clock ports: write_timing_model
-handoff_text_netlist := flow/handoff.tcl in the layout tool, session at SS: write_verilog, power pins, taps and fill left out
-handoff_text_spef := flow/handoff.tcl in the layout tool, session at CORNER: extract_parasitics with the platform's rcx_patterns.rules, write_spef
-handoff_spef_note := the platform has one set of extraction rules, rcx_patterns.rules with one model, which serves both \
-  corners: the SS and FF files are each extracted in their corner's session with the same rules
+handoff_text_lib := flow/handoff.tcl in the layout tool, session at CORNER with that corner alone, the partitions' views \
+  of that corner, the layout tool's own extraction and no driving cell on the clock ports: write_timing_model
+handoff_text_netlist := the sign-off command (signoff run signoff/LEVEL.toml, make signoff): the netlist that it \
+  exported from final.def and timed, power pins left out; copied
+handoff_text_spef := the sign-off command (signoff run signoff/LEVEL.toml, make signoff): its own extraction at CORNER \
+  of the netlist above, the parasitics that its timing at CORNER read; copied
+handoff_spef_note := LEVEL.v, LEVEL_ss.spef and LEVEL_ff.spef are the sign-off's extraction and the netlist that it timed, \
+  from a copy of the DEF above. The platform has one set of extraction rules, rcx_patterns.rules with one model, \
+  which serves both corners, so the SS and FF files can have the same content
 handoff_sdc_note := LEVEL_MODE.sdc are the project's own constraints and need $(HANDOFF_SDC_HELPER). \
   LEVEL_MODE_CORNER.sdc need nothing else: read the file of one corner with the level's netlist and the SPEF of \
   that corner, at the top with the partitions' Liberty of that corner, and its port delays hold for this layout alone
@@ -69,7 +76,7 @@ handoff_tag_ff := FF
 # manifest: level, file, source, kind of generator, corner
 define handoff_record
 handoff_source_$(1)/$(2) := $(3)
-handoff_generator_$(1)/$(2) := $$(subst CORNER,$(handoff_tag_$(5)),$$(handoff_text_$(4)))
+handoff_generator_$(1)/$(2) := $$(subst LEVEL,$(1),$$(subst CORNER,$(handoff_tag_$(5)),$$(handoff_text_$(4))))
 endef
 
 # A view copied from a file that exists: level, file, source, kind of
@@ -85,7 +92,7 @@ $(HANDOFF_BUILD)/$(1)/$(2): $(HANDOFF_BUILD)/$(1)/stamps/$(2).sha256
 	  $$(call handoff_made,$(HANDOFF_BUILD)/$(1),$(2),$(3),$$$$sum)
 endef
 
-# One layout tool session for a level at a corner, which writes the files
+# One layout tool session for the top at a corner, which writes the files
 # named, from the routed database: level, corner, files, inputs besides the
 # common ones. One session for each corner, as the partitions' views are
 # written, since a view written with several corners loaded takes the slow
@@ -125,24 +132,41 @@ $(foreach level,$(HANDOFF_PARTITIONS), \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy_rules,$(level),$(level)_$(corner).lib,$(BUILD)/$(level)/$(level)_$(corner).lib,copied_lib,$(corner)))))
 
-# Netlist and SPEF of a partition: the session of each corner writes its
-# SPEF, and the one at the abstract corner the netlist too
-$(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_record,$(level),$(level)_$(corner).spef,$(BUILD)/$(level)/final.odb,spef,$(corner))) \
-  $(eval $(call handoff_session_rules,$(level),$(corner),$(level)_$(corner).spef \
-    $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(corner)),$(level).v)))) \
-  $(eval $(call handoff_record,$(level),$(level).v,$(BUILD)/$(level)/final.odb,netlist)))
+# Netlist and SPEF of every level: the sign-off's, copied. Each level's
+# sign-off must have finished (report.json) on a copy of the DEF that is
+# the same as the level's final.def.
+handoff_signoff_netlist = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_tag_$(2)).spef
+handoff_signoff_def = $(HANDOFF_SIGNOFF)/$(1)/layout/final.def
+handoff_signoff_files = $(HANDOFF_SIGNOFF)/$(1)/report.json $(call handoff_signoff_def,$(1)) \
+  $(call handoff_signoff_netlist,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_spef,$(1),$(corner)))
 
-# The top: the session of each corner writes its SPEF and Liberty, over the
-# partitions' Liberty of that corner, and the one at the abstract corner the
-# netlist and LEF too
+define handoff_signoff_rules
+handoff-signoff-$(1):
+	@for file in $(call handoff_signoff_files,$(1)); do \
+	  test -s $$$$file || { echo "no sign-off output of $(1): $$$$file is missing (make signoff)"; exit 1; }; done
+	@test -s $(BUILD)/$(1)/final.def || { echo "no layout of $(1): $(BUILD)/$(1)/final.def is missing"; exit 1; }
+	@cmp -s $(call handoff_signoff_def,$(1)) $(BUILD)/$(1)/final.def || { \
+	  echo "the sign-off of $(1) was run on another layout: $(call handoff_signoff_def,$(1)) differs from $(BUILD)/$(1)/final.def"; \
+	  exit 1; }
+
+$(addprefix $(HANDOFF_BUILD)/$(1)/stamps/,$(1).v.sha256 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef.sha256)): \
+  handoff-signoff-$(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS), \
+  $(eval $(call handoff_signoff_rules,$(level))) \
+  $(eval $(call handoff_copy_rules,$(level),$(level).v,$(call handoff_signoff_netlist,$(level)),netlist)) \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_copy_rules,$(level),$(level)_$(corner).spef,$(call handoff_signoff_spef,$(level),$(corner)),spef,$(corner)))))
+
+# The top's Liberty at each corner, over the partitions' Liberty of that
+# corner, and its LEF in the session at the abstract corner
 $(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_record,rac_top,rac_top_$(corner).spef,$(BUILD)/rac_top/final.odb,spef,$(corner))) \
   $(eval $(call handoff_record,rac_top,rac_top_$(corner).lib,$(BUILD)/rac_top/final.odb,lib,$(corner))) \
-  $(eval $(call handoff_session_rules,rac_top,$(corner),rac_top_$(corner).spef rac_top_$(corner).lib \
-      $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(corner)),rac_top.v rac_top.lef), \
+  $(eval $(call handoff_session_rules,rac_top,$(corner),rac_top_$(corner).lib \
+      $(if $(filter $(HANDOFF_ABSTRACT_CORNER),$(corner)),rac_top.lef), \
     flow/top_views.tcl $(foreach level,$(HANDOFF_PARTITIONS),$(BUILD)/$(level)/$(level)_$(corner).lib))))
-$(eval $(call handoff_record,rac_top,rac_top.v,$(BUILD)/rac_top/final.odb,netlist))
 $(eval $(call handoff_record,rac_top,rac_top.lef,$(BUILD)/rac_top/final.odb,lef))
 
 # Resolved SDC of a level in one mode at one corner: an OpenSTA session on
@@ -198,14 +222,14 @@ define handoff_level_rules
 handoff_views_$(1) := $(addprefix $(HANDOFF_BUILD)/$(1)/,$(call handoff_files,$(1)))
 
 $(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256: $$(handoff_views_$(1)) FORCE
-	$$(call content_stamp,$$(handoff_views_$(1)) $(addprefix $(HANDOFF_BUILD)/$(1)/made/,$(call handoff_files,$(1))) scripts/handoff/manifest.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def,manifest)
+	$$(call content_stamp,$$(handoff_views_$(1)) $(addprefix $(HANDOFF_BUILD)/$(1)/made/,$(call handoff_files,$(1))) scripts/handoff/manifest.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(HANDOFF_SIGNOFF)/$(1)/report.json,manifest)
 
 $(HANDOFF_BUILD)/$(1)/manifest.txt: $(HANDOFF_BUILD)/$(1)/stamps/manifest.sha256
 	@$(PYTHON) -B scripts/handoff/manifest.py --level $(1) --database $(BUILD)/$(1)/final.odb \
-	  --def $(BUILD)/$(1)/final.def --made $(HANDOFF_BUILD)/$(1)/made \
+	  --def $(BUILD)/$(1)/final.def --signoff $(HANDOFF_SIGNOFF)/$(1) --made $(HANDOFF_BUILD)/$(1)/made \
 	  $(foreach file,$(call handoff_files,$(1)),--view $(HANDOFF_BUILD)/$(1)/$(file) \
 	    --source $(handoff_source_$(1)/$(file)) --generator "$(handoff_generator_$(1)/$(file))") \
-	  --note "$(handoff_spef_note)" --note "$(handoff_sdc_note)" --out $$@
+	  --note "$(subst LEVEL,$(1),$(handoff_spef_note))" --note "$(handoff_sdc_note)" --out $$@
 
 $(HANDOFF_BUILD)/$(1)/stamps/readback_views.sha256: $(addprefix $(HANDOFF_BUILD)/$(1)/,$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)) FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^) $$(HANDOFF_TECH_LEF) scripts/handoff/readback_views.tcl,$$(READBACK_VERSIONS))
@@ -328,12 +352,14 @@ handoff-sdc: $(handoff_sdc_readbacks)
 	@! grep -q '^fail' $(HANDOFF_BUILD)/readback_sdc.txt || { echo "resolved SDC differs from the project's: $(HANDOFF_BUILD)/readback_sdc.txt"; exit 1; }
 	@echo "resolved SDC: $(words $^) cases agree with the project's constraints within $(HANDOFF_SDC_TOLERANCE) ps at every port"
 
-# Broken copies of the views, each of which its read-back must reject: the
-# LEF, Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against
-# the Liberty, the GDS against the LEF outline, the flat timing, which must
-# fail on a missing netlist, a cut SPEF and a copy given another level's
-# SPEF, and the read-back of a resolved SDC, which must fail on a clock
-# arrival 2 ps late, a source line and a missing table of the project's slacks
+# Broken copies of the views, each of which its check must reject: the LEF,
+# Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against the
+# Liberty, the GDS against the LEF outline, the flat timing, which must fail
+# on a missing netlist, a cut SPEF and a copy given another level's SPEF,
+# the copy of the sign-off's views, which must stop on a run of another
+# layout and on a level without a run, and the read-back of a resolved SDC,
+# which must fail on a clock arrival 2 ps late, a source line and a missing
+# table of the project's slacks
 handoff_view = $(HANDOFF_BUILD)/$(1)/$(2)
 handoff_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
@@ -389,6 +415,25 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level)))
 	$(call handoff_flat_fails,spef_cut,$(flat_netlists),$(call handoff_bad_spefs,$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef),rac_channel=spef_ss=$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
 	@echo "flat timing with the scheduler's SPEF at u_channel2"
 	$(call handoff_flat_fails,spef_other,$(flat_netlists),$(call handoff_bad_spefs,$(call handoff_view,rac_sched,rac_sched_ss.spef)),rac_channel=spef_ss=$(call handoff_view,rac_sched,rac_sched_ss.spef))
+	@echo "sign-off of the channel on a layout with one cell moved"
+	@mkdir -p $(HANDOFF_BAD)/other_layout/rac_channel $(HANDOFF_BAD)/other_layout/signoff/rac_channel/layout
+	@ln -s $(abspath $(BUILD)/rac_channel/final.def) $(HANDOFF_BAD)/other_layout/rac_channel/final.def
+	@for file in report.json parasitics layout/final.v; do \
+	  ln -s $(abspath $(HANDOFF_SIGNOFF)/rac_channel)/$$file $(HANDOFF_BAD)/other_layout/signoff/rac_channel/$$file; done
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !done && / PLACED \( / { \
+	  for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 54; break }; done = 1 } { print }' \
+	  $(BUILD)/rac_channel/final.def > $(HANDOFF_BAD)/other_layout/signoff/rac_channel/layout/final.def
+	@! $(MAKE) --no-print-directory BUILD=$(HANDOFF_BAD)/other_layout handoff-signoff-rac_channel \
+	  > $(HANDOFF_BAD)/other_layout/lines.txt 2>&1 || { echo "the hand-off took the sign-off of another layout"; exit 1; }
+	@grep "was run on another layout" $(HANDOFF_BAD)/other_layout/lines.txt \
+	  || { cat $(HANDOFF_BAD)/other_layout/lines.txt; echo "the hand-off did not reject the sign-off of another layout"; exit 1; }
+	@echo "scheduler without its sign-off run"
+	@mkdir -p $(HANDOFF_BAD)/no_signoff/rac_sched
+	@ln -s $(abspath $(BUILD)/rac_sched/final.def) $(HANDOFF_BAD)/no_signoff/rac_sched/final.def
+	@! $(MAKE) --no-print-directory BUILD=$(HANDOFF_BAD)/no_signoff handoff-signoff-rac_sched \
+	  > $(HANDOFF_BAD)/no_signoff/lines.txt 2>&1 || { echo "the hand-off passed a level without its sign-off"; exit 1; }
+	@grep "no sign-off output of rac_sched" $(HANDOFF_BAD)/no_signoff/lines.txt \
+	  || { cat $(HANDOFF_BAD)/no_signoff/lines.txt; echo "the hand-off did not stop on a missing sign-off run"; exit 1; }
 	@echo "resolved SDC with the clock arrival 2 ps late"
 	@mkdir -p $(HANDOFF_BAD)/sdc_late
 	@awk '$$1 == "set" && $$2 == "clk_arrival_max" { $$3 += 2 } { print }' \

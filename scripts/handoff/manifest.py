@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import sys
 
@@ -18,8 +19,9 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--database", required=True, help="the routed database that every view comes from")
+    parser.add_argument("--database", required=True, help="the level's routed database")
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF written with the database")
+    parser.add_argument("--signoff", required=True, help="the sign-off's folder of the level, whose netlist and SPEF are handed off")
     parser.add_argument("--made", required=True, help="folder with the record of each view's step")
     parser.add_argument("--view", action="append", default=[], help="a view's file")
     parser.add_argument("--source", action="append", default=[], help="the file it was made or copied from")
@@ -40,6 +42,26 @@ def main():
     lines = [f"level {arguments.level}"]
     for kind, path in (("database", arguments.database), ("def", arguments.def_file)):
         lines.append(f"{kind} {path}  sha256 {current(path)}")
+
+    # The sign-off run: its verdict, the sum of the DEF that it read, and its
+    # copy of that DEF, both of which must match the level's
+    report = os.path.join(arguments.signoff, "report.json")
+    try:
+        with open(report) as stream:
+            content = json.load(stream)
+        verdict = content["verdict"]
+        read = [value for key, value in content["inputs"].items()
+                if key.endswith(f"/{arguments.level}/final.def")]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        sys.exit(f"manifest: no verdict or inputs in {report}: {error}")
+    if read != [current(arguments.def_file)]:
+        sys.exit(f"manifest: {report} gives final.def as {', '.join(read) or 'nothing'}, "
+                 f"not {current(arguments.def_file)}")
+    copy = os.path.join(arguments.signoff, "layout", "final.def")
+    if current(copy) != current(arguments.def_file):
+        sys.exit(f"manifest: the sign-off read {copy}, which differs from {arguments.def_file}")
+    lines.append(f"signoff {arguments.signoff}  verdict {verdict}, report.json sha256 {current(report)}")
+    lines.append(f"signoff_def {copy}  sha256 {current(copy)}, the same as the def")
     same = {}
     for path, source, generator in zip(arguments.view, arguments.source, arguments.generator):
         name = os.path.basename(path)
