@@ -22,6 +22,8 @@ HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 # Where `make signoff` leaves each level's run, with the netlist and SPEF
 # that it timed and a copy of the DEF that it read
 HANDOFF_SIGNOFF := $(BUILD)/signoff
+# Drivers that may have no parasitics in the flat timing, with the reason
+HANDOFF_UNANNOTATED := scripts/handoff/unannotated.txt
 # Largest slack difference at a port between a resolved SDC and the
 # project's constraints, in ps
 HANDOFF_SDC_TOLERANCE := 0.5
@@ -312,9 +314,28 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_run_rules,$(mode),$(corner)))))
 
-flat-timing: $(foreach run,$(flat_runs),$(FLAT_BUILD)/$(run)/result.txt)
+# Drivers without parasitics in a flat run against the list, which must
+# give each of them with its reason and no driver that has parasitics. A
+# partition's entry stands for the pin in each of its copies. Arguments:
+# run, report, list, lines.
+define handoff_annotation
+	@mkdir -p $(dir $(4)) && rm -f $(4)
+	@$(PYTHON) -B scripts/handoff/annotation.py --run $(1) --report $(2) --list $(3) --top rac_top \
+	  $(foreach level,$(HANDOFF_PARTITIONS),--level "$(level)=$(HANDOFF_INSTANCES_$(level))") --out $(4) || true
+	@test "$$(tail -n 1 $(4) 2>/dev/null)" = end || { echo "the annotation check of $(1) stopped"; exit 1; }
+endef
+
+flat_annotation = $(FLAT_BUILD)/$(1)/annotation_check.txt
+
+$(foreach run,$(flat_runs),$(call flat_annotation,$(run))): $(FLAT_BUILD)/%/annotation_check.txt: \
+  $(FLAT_BUILD)/%/result.txt $(HANDOFF_UNANNOTATED) scripts/handoff/annotation.py
+	$(call handoff_annotation,$*,$(FLAT_BUILD)/$*/annotation.txt,$(HANDOFF_UNANNOTATED),$@)
+
+flat-timing: $(foreach run,$(flat_runs),$(FLAT_BUILD)/$(run)/result.txt $(call flat_annotation,$(run)))
 	@$(PYTHON) -B scripts/handoff/flat_summary.py $(foreach run,$(flat_runs),--run $(run)=$(FLAT_BUILD)/$(run)) \
 	  --source "$(flat_source)" --out $(FLAT_BUILD)/summary.txt
+	@! grep -h "^fail" $(foreach run,$(flat_runs),$(call flat_annotation,$(run))) \
+	  || { echo "drivers without parasitics differ from $(HANDOFF_UNANNOTATED)"; exit 1; }
 
 # Netlists and SPEF are read back in the functional runs: the netlists, the
 # top's functional constraints and the SS parasitics at SS, the FF
@@ -328,9 +349,10 @@ handoff_flat_views = $(foreach level,$(HANDOFF_LEVELS), \
 handoff_sdc_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_BUILD)/$(level)/readback_sdc_$(mode)_$(corner).txt)))
 handoff_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/readback_views.txt $(HANDOFF_BUILD)/$(level)/readback_gds.txt) \
-  $(handoff_sdc_readbacks)
+  $(handoff_sdc_readbacks) $(foreach corner,$(HANDOFF_CORNERS),$(call flat_annotation,func_$(corner)))
 
-# Views, manifests and read-backs; any view that fails to read fails the target
+# Views, manifests, read-backs and the drivers without parasitics; any view
+# that fails to read, and any driver missing from the list, fails the target
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) $(handoff_readbacks) \
   $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_BUILD)/func_$(corner)/result.txt)
 	@$(PYTHON) -B scripts/handoff/readback.py flat $(handoff_flat_views) --out $(HANDOFF_BUILD)/readback_flat.txt > /dev/null
@@ -338,7 +360,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.tx
 	  grep -v '^end$$' $$file; [ "$$(tail -n 1 $$file)" = end ] || echo "fail $$file  unfinished"; \
 	done > $(HANDOFF_BUILD)/readback.txt
 	@cat $(HANDOFF_BUILD)/readback.txt
-	@! grep -q '^fail' $(HANDOFF_BUILD)/readback.txt || { echo "views failed to read back: $(HANDOFF_BUILD)/readback.txt"; exit 1; }
+	@! grep -q '^fail' $(HANDOFF_BUILD)/readback.txt || { echo "views failed to read back, or drivers without parasitics \
+	  differ from $(HANDOFF_UNANNOTATED): $(HANDOFF_BUILD)/readback.txt"; exit 1; }
 	@! grep -l "has changed since" $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) \
 	  || { echo "sources changed during the hand-off: run it again"; exit 1; }
 	@echo "hand-off of $(HANDOFF_LEVELS) in $(HANDOFF_BUILD), every view read back"
@@ -357,9 +380,11 @@ handoff-sdc: $(handoff_sdc_readbacks)
 # Liberty, the GDS against the LEF outline, the flat timing, which must fail
 # on a missing netlist, a cut SPEF and a copy given another level's SPEF,
 # the copy of the sign-off's views, which must stop on a run of another
-# layout and on a level without a run, and the read-back of a resolved SDC,
-# which must fail on a clock arrival 2 ps late, a source line and a missing
-# table of the project's slacks
+# layout and on a level without a run, the list of drivers without
+# parasitics, which must fail on a net left out of a SPEF and on a listed
+# driver that has parasitics, and the read-back of a resolved SDC, which
+# must fail on a clock arrival 2 ps late, a source line and a missing table
+# of the project's slacks
 handoff_view = $(HANDOFF_BUILD)/$(1)/$(2)
 handoff_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
@@ -380,7 +405,21 @@ endef
 
 handoff_bad_spefs = $(subst u_channel2=$(call handoff_view,rac_channel,rac_channel_ss.spef),u_channel2=$(1),$(call flat_spefs,ss))
 
-handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level)))
+# A SPEF without its first net that a numbered cell drives and no port
+# touches, and that cell's pin in pin.txt: SPEF, folder
+handoff_drop_net = awk -v pin=$(2)/pin.txt ' \
+  $$1 == "*NAME_MAP" { map = 1 } $$1 == "*PORTS" || $$1 == "*D_NET" { map = 0 } \
+  map && $$1 ~ /^\*[0-9]+$$/ { name[$$1] = $$2 } \
+  $$1 == "*D_NET" { inside = 1; block = ""; driver = ""; port = 0 } \
+  inside { block = block $$0 "\n"; if ($$1 == "*I" && $$3 == "O" && driver == "") driver = $$2; \
+    if ($$1 == "*P") port = 1; \
+    if ($$1 == "*END") { inside = 0; split(driver, part, ":"); cell = (part[1] in name) ? name[part[1]] : part[1]; \
+      if (!done && !port && cell ~ /^_[0-9]+_$$/) { done = 1; print cell "/" part[2] > pin } \
+      else printf "%s", block }; next } \
+  { print }' $(1) > $(2)/$(notdir $(1))
+handoff_net_spefs = $(subst u_sched=$(call handoff_view,rac_sched,rac_sched_ss.spef),u_sched=$(HANDOFF_BAD)/spef_net_parts/rac_sched_ss.spef,$(call flat_spefs,ss))
+
+handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level))) $(FLAT_BUILD)/func_ss/result.txt
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(addprefix $(HANDOFF_BAD)/,lef_cut lef_pin liberty_cut gds_cut gds_outline)
 	@echo "LEF cut in half"
 	@$(call handoff_half,$(call handoff_view,rac_top,rac_top.lef),$(HANDOFF_BAD)/lef_cut/rac_top.lef)
@@ -434,6 +473,19 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level)))
 	  > $(HANDOFF_BAD)/no_signoff/lines.txt 2>&1 || { echo "the hand-off passed a level without its sign-off"; exit 1; }
 	@grep "no sign-off output of rac_sched" $(HANDOFF_BAD)/no_signoff/lines.txt \
 	  || { cat $(HANDOFF_BAD)/no_signoff/lines.txt; echo "the hand-off did not stop on a missing sign-off run"; exit 1; }
+	@echo "flat timing with one net left out of the scheduler's SPEF"
+	@rm -rf $(HANDOFF_BAD)/spef_net_parts && mkdir -p $(HANDOFF_BAD)/spef_net_parts
+	@$(call handoff_drop_net,$(call handoff_view,rac_sched,rac_sched_ss.spef),$(HANDOFF_BAD)/spef_net_parts)
+	@test -s $(HANDOFF_BAD)/spef_net_parts/pin.txt || { echo "no net with a driving cell in the scheduler's SPEF"; exit 1; }
+	$(call flat_run,func,ss,$(flat_netlists),$(handoff_net_spefs),$(HANDOFF_BAD)/spef_net,spef_net)
+	$(call handoff_annotation,spef_net,$(HANDOFF_BAD)/spef_net/annotation.txt,$(HANDOFF_UNANNOTATED),$(HANDOFF_BAD)/spef_net/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/spef_net/lines.txt,rac_sched annotation,not listed: u_sched/$$(cat $(HANDOFF_BAD)/spef_net_parts/pin.txt))
+	@echo "list of drivers without parasitics that names a driver with parasitics"
+	@mkdir -p $(HANDOFF_BAD)/listed_annotated
+	@{ cat $(HANDOFF_UNANNOTATED); echo "rac_sched $$(cat $(HANDOFF_BAD)/spef_net_parts/pin.txt) listed with its net in the SPEF"; } \
+	  > $(HANDOFF_BAD)/listed_annotated/unannotated.txt
+	$(call handoff_annotation,func_ss,$(FLAT_BUILD)/func_ss/annotation.txt,$(HANDOFF_BAD)/listed_annotated/unannotated.txt,$(HANDOFF_BAD)/listed_annotated/lines.txt)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/listed_annotated/lines.txt,rac_sched annotation,listed and annotated: u_sched/$$(cat $(HANDOFF_BAD)/spef_net_parts/pin.txt))
 	@echo "resolved SDC with the clock arrival 2 ps late"
 	@mkdir -p $(HANDOFF_BAD)/sdc_late
 	@awk '$$1 == "set" && $$2 == "clk_arrival_max" { $$3 += 2 } { print }' \

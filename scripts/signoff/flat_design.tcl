@@ -99,9 +99,14 @@ if {$clock_tree_built} {
 }
 
 # Parasitics must cover nearly every driver. Constant nets are not estimated.
-with_output_to_variable annotation {report_parasitic_annotation}
+# The drivers without parasitics go to annotation.txt, which the hand-off
+# holds against its list.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set stream [open $out_dir/annotation.txt w]
+puts $stream $annotation
+close $stream
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "no annotation count in: $annotation"
+  error "no annotation count in: [string range $annotation 0 200]"
 }
 set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
 puts "parasitics: $unannotated of $drivers drivers unannotated"
