@@ -20,7 +20,7 @@ HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Every SDC sources this file
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 # Where `make signoff` leaves each level's run, with the netlist and SPEF
-# that it timed and a copy of the DEF that it read
+# that it timed and the sum of each input in report.json
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 # Drivers that may have no parasitics in the flat timing, with the reason
 HANDOFF_UNANNOTATED := scripts/handoff/unannotated.txt
@@ -66,7 +66,7 @@ handoff_text_netlist := the sign-off command (signoff run signoff/LEVEL.toml, ma
 handoff_text_spef := the sign-off command (signoff run signoff/LEVEL.toml, make signoff): its own extraction at CORNER \
   of the netlist above, the parasitics that its timing at CORNER read; copied
 handoff_spef_note := LEVEL.v, LEVEL_ss.spef and LEVEL_ff.spef are the sign-off's extraction and the netlist that it timed, \
-  from a copy of the DEF above. The platform has one set of extraction rules, rcx_patterns.rules with one model, \
+  from the DEF above. The platform has one set of extraction rules, rcx_patterns.rules with one model, \
   which serves both corners, so the SS and FF files can have the same content
 handoff_sdc_note := LEVEL_MODE.sdc are the project's own constraints and need $(HANDOFF_SDC_HELPER). \
   LEVEL_MODE_CORNER.sdc need nothing else: read the file of one corner with the level's netlist and the SPEF of \
@@ -135,21 +135,22 @@ $(foreach level,$(HANDOFF_PARTITIONS), \
     $(eval $(call handoff_copy_rules,$(level),$(level)_$(corner).lib,$(BUILD)/$(level)/$(level)_$(corner).lib,copied_lib,$(corner)))))
 
 # Netlist and SPEF of every level: the sign-off's, copied. Each level's
-# sign-off must have finished (report.json) on a copy of the DEF that is
-# the same as the level's final.def.
+# sign-off must have finished, and its report.json must give the sum of the
+# level's final.def. The DEF under layout/ is the sign-off's own export, not
+# a copy, and at the top its text differs from final.def.
 handoff_signoff_netlist = $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
 handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(handoff_tag_$(2)).spef
-handoff_signoff_def = $(HANDOFF_SIGNOFF)/$(1)/layout/final.def
-handoff_signoff_files = $(HANDOFF_SIGNOFF)/$(1)/report.json $(call handoff_signoff_def,$(1)) \
-  $(call handoff_signoff_netlist,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_spef,$(1),$(corner)))
+handoff_signoff_files = $(HANDOFF_SIGNOFF)/$(1)/report.json $(call handoff_signoff_netlist,$(1)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff_spef,$(1),$(corner)))
 
 define handoff_signoff_rules
 handoff-signoff-$(1):
 	@for file in $(call handoff_signoff_files,$(1)); do \
 	  test -s $$$$file || { echo "no sign-off output of $(1): $$$$file is missing (make signoff)"; exit 1; }; done
 	@test -s $(BUILD)/$(1)/final.def || { echo "no layout of $(1): $(BUILD)/$(1)/final.def is missing"; exit 1; }
-	@cmp -s $(call handoff_signoff_def,$(1)) $(BUILD)/$(1)/final.def || { \
-	  echo "the sign-off of $(1) was run on another layout: $(call handoff_signoff_def,$(1)) differs from $(BUILD)/$(1)/final.def"; \
+	@sum=$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.def)); \
+	grep -q "\"[^\"]*/$(1)/final.def\": *\"$$$$sum\"" $(HANDOFF_SIGNOFF)/$(1)/report.json || { \
+	  echo "the sign-off of $(1) was run on another layout: its report.json does not give $(BUILD)/$(1)/final.def ($$$$sum)"; \
 	  exit 1; }
 
 $(addprefix $(HANDOFF_BUILD)/$(1)/stamps/,$(1).v.sha256 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef.sha256)): \
@@ -379,8 +380,8 @@ handoff-sdc: $(handoff_sdc_readbacks)
 # Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against the
 # Liberty, the GDS against the LEF outline, the flat timing, which must fail
 # on a missing netlist, a cut SPEF and a copy given another level's SPEF,
-# the copy of the sign-off's views, which must stop on a run of another
-# layout and on a level without a run, the list of drivers without
+# the copy of the sign-off's views, which must stop on a layout changed
+# since its run and on a level without a run, the list of drivers without
 # parasitics, which must fail on a net left out of a SPEF and on a listed
 # driver that has parasitics, and the read-back of a resolved SDC, which
 # must fail on a clock arrival 2 ps late, a source line and a missing table
@@ -454,14 +455,12 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level))) $(FL
 	$(call handoff_flat_fails,spef_cut,$(flat_netlists),$(call handoff_bad_spefs,$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef),rac_channel=spef_ss=$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
 	@echo "flat timing with the scheduler's SPEF at u_channel2"
 	$(call handoff_flat_fails,spef_other,$(flat_netlists),$(call handoff_bad_spefs,$(call handoff_view,rac_sched,rac_sched_ss.spef)),rac_channel=spef_ss=$(call handoff_view,rac_sched,rac_sched_ss.spef))
-	@echo "sign-off of the channel on a layout with one cell moved"
-	@mkdir -p $(HANDOFF_BAD)/other_layout/rac_channel $(HANDOFF_BAD)/other_layout/signoff/rac_channel/layout
-	@ln -s $(abspath $(BUILD)/rac_channel/final.def) $(HANDOFF_BAD)/other_layout/rac_channel/final.def
-	@for file in report.json parasitics layout/final.v; do \
-	  ln -s $(abspath $(HANDOFF_SIGNOFF)/rac_channel)/$$file $(HANDOFF_BAD)/other_layout/signoff/rac_channel/$$file; done
+	@echo "channel layout with one cell moved after its sign-off"
+	@mkdir -p $(HANDOFF_BAD)/other_layout/rac_channel $(HANDOFF_BAD)/other_layout/signoff
+	@ln -s $(abspath $(HANDOFF_SIGNOFF)/rac_channel) $(HANDOFF_BAD)/other_layout/signoff/rac_channel
 	@awk '/^COMPONENTS/ { inside = 1 } inside && !done && / PLACED \( / { \
 	  for (field = 1; field < NF; field++) if ($$field == "(") { $$(field + 1) += 54; break }; done = 1 } { print }' \
-	  $(BUILD)/rac_channel/final.def > $(HANDOFF_BAD)/other_layout/signoff/rac_channel/layout/final.def
+	  $(BUILD)/rac_channel/final.def > $(HANDOFF_BAD)/other_layout/rac_channel/final.def
 	@! $(MAKE) --no-print-directory BUILD=$(HANDOFF_BAD)/other_layout handoff-signoff-rac_channel \
 	  > $(HANDOFF_BAD)/other_layout/lines.txt 2>&1 || { echo "the hand-off took the sign-off of another layout"; exit 1; }
 	@grep "was run on another layout" $(HANDOFF_BAD)/other_layout/lines.txt \

@@ -43,8 +43,8 @@ def main():
     for kind, path in (("database", arguments.database), ("def", arguments.def_file)):
         lines.append(f"{kind} {path}  sha256 {current(path)}")
 
-    # The sign-off run: its verdict, the sum of the DEF that it read, and its
-    # copy of that DEF, both of which must match the level's
+    # The sign-off run: its verdict, and the sum of the DEF that it read,
+    # which must be the level's
     report = os.path.join(arguments.signoff, "report.json")
     try:
         with open(report) as stream:
@@ -57,11 +57,9 @@ def main():
     if read != [current(arguments.def_file)]:
         sys.exit(f"manifest: {report} gives final.def as {', '.join(read) or 'nothing'}, "
                  f"not {current(arguments.def_file)}")
-    copy = os.path.join(arguments.signoff, "layout", "final.def")
-    if current(copy) != current(arguments.def_file):
-        sys.exit(f"manifest: the sign-off read {copy}, which differs from {arguments.def_file}")
-    lines.append(f"signoff {arguments.signoff}  verdict {verdict}, report.json sha256 {current(report)}")
-    lines.append(f"signoff_def {copy}  sha256 {current(copy)}, the same as the def")
+    lines.append(f"signoff {arguments.signoff}  verdict {verdict}, report.json sha256 {current(report)}, "
+                 "final.def read with the sha256 of the def")
+
     same = {}
     for path, source, generator in zip(arguments.view, arguments.source, arguments.generator):
         name = os.path.basename(path)
