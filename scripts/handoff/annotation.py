@@ -109,7 +109,7 @@ def main():
             if problems:
                 lines.append(f"fail {level} annotation {arguments.run}  " + "; ".join(problems))
             else:
-                text = f"{len(present)} drivers without parasitics, each listed"
+                text = f"{len(present)} driver{'' if len(present) == 1 else 's'} without parasitics, each listed"
                 lines.append(f"pass {level} annotation {arguments.run}  {text}"
                              + (f" ({'; '.join(reasons)})" if reasons else ""))
         unknown = sorted(level for level, _ in listed if level not in levels)
