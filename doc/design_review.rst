@@ -6,7 +6,7 @@ step by step. Findings R1 to R11 come from the plan's review and S1 to S5 from a
 review of the plan. Findings A1 to A6 come from further cases that we worked through the
 plan, covering area and pin counts against the floorplan, timing budgets, the clock and
 power plans and the design's hazards. Findings C1 to C9 come from a read of the routed
-design and its whole sign-off at commit abedc2b, and H1 from a read of the hand-off views.
+design and its whole sign-off at commit abedc2b, and H1 and H2 from a read of the hand-off views.
 Each finding has been fixed in the plan or the Eufaula-RAC interface unless the table gives
 a reason.
 
@@ -424,3 +424,28 @@ input. Problems that the runs found by themselves are described in the run recor
        same netlist and SPEF, within 0.5 ps (largest difference 0.001 ps). ``make
        handoff-fails`` shows it rejecting an arrival 2 ps late, a ``source`` line and a
        missing slack table. Passes.
+   * - H2
+     - The hand-off parasitics are not the ones that were signed off. Each level's netlist
+       and SPEF came from the layout tool's own extraction in a session of the hand-off, so
+       in release 1.0 the flat timing of the hand-off gave +8.2 ps at the client input
+       ``lane_data[227]`` where the sign-off's parasitics gave +0.01 ps, and 28 drivers had
+       no parasitics with no reason given.
+     - High
+     - ``make handoff`` copies each level's netlist and SS and FF SPEF from its sign-off
+       run, and stops when a level has no finished run or when the run's report gives
+       another sum for the level's ``final.def``. The flat timing of the hand-off reports
+       every driver without parasitics, and each must be listed with its reason, while a
+       listed driver that has parasitics fails too (Eufaula-RAC integration notes, section
+       Hand-off views).
+     - ``make handoff``, ``make flat-timing`` and ``make handoff-fails`` on the routed levels
+       and whole sign-off runs of the release build at the head of ``main``. Every netlist
+       and SPEF has the sum of the sign-off's file, every view reads back, and in all four
+       flat runs the 46 drivers without parasitics are the listed ones: 10 carry outputs in
+       each channel copy, 5 in the scheduler and the top's unread ``ahb_htrans[0]``. ``make
+       handoff-fails`` shows the copy stopping on a channel DEF with one cell moved and on a
+       level without a run, and the list failing on a net left out of the scheduler's SPEF
+       and on a listed driver that has parasitics. Passes. The flat timing of these views in
+       OpenSTA misses at this layout (setup -2.2 ps at ``u_channel3`` ``lane_data[219]`` at
+       SS, hold -20.2 ps at the top's return registers at FF). The own flat check reads the
+       same files in the layout tool's timer and gives -8.0 ps setup and -3.1 ps hold at SS,
+       so the two timers still differ by several picoseconds, which stays open.

@@ -292,14 +292,27 @@ Make builds the views from a clean checkout into ``build/``. None of them is com
    * - Liberty
      - Timing model of ``rac_top`` for each corner (SS 0.63 V 100 C, FF)
    * - Netlist
-     - Verilog of ``rac_top`` and both partitions after routing
+     - Verilog of ``rac_top`` and both partitions, as the sign-off timed them
    * - SPEF
-     - Parasitics of each level for each corner
+     - Parasitics of each level for each corner, from the sign-off's extraction
    * - SDC
      - Constraints of each level for each mode (``func``, ``shift``), as the project keeps
        them and resolved for each corner
    * - Clock budget
      - Insertion delay from the ``clk`` pin to flops and SRAM clock pins of each level
+
+The netlist and SPEF of each level are the ones that the level's sign-off run exported,
+extracted and timed, so a chip that reads them sees the parasitics that were signed off.
+``make handoff`` copies them from that run and stops when a level has no finished run, or
+when the run's report gives another sum for the level's routed DEF than the DEF in the
+build. Each manifest names the run and its verdict. In the flat timing of the hand-off 46
+drivers have no parasitics, because their outputs drive no wire: 15 carry outputs of full
+adders in the partitions that are unconnected or have no load, counted once per copy, and
+the top's unread input ``ahb_htrans[0]``. ``scripts/handoff/unannotated.txt`` lists each
+one with its reason, and the hand-off fails on a driver without parasitics that the list
+does not give, and on a listed driver that has parasitics. The timing model of ``rac_top``
+is still written by the layout tool from its own extraction, so its arcs can differ
+slightly from a timing run on the SPEF.
 
 The project's constraints count every port budget from the clock arrival at one register
 of the level, the one nearest the mean, which a procedure of the sign-off tools finds once
