@@ -1,7 +1,7 @@
 name,figure,value
 rac_channel,bench_cycles,11702
 rac_channel,bench_payload_gbps,1600.2
-rac_channel,cell_area_um2,7667.51
+rac_channel,cell_area_um2,7298.88
 rac_channel,core_area_um2,19164
 rac_channel,die_area_um2,19785.2
 rac_channel,excepted_endpoints,0
@@ -12,10 +12,10 @@ rac_channel,power_mw,80.0036
 rac_channel,setup_slack_ns,0.012158
 rac_channel,synth_cells,33102
 rac_channel,timed_endpoints,47144
-rac_channel,wire_length_um,345318
+rac_channel,wire_length_um,371038
 rac_sched,bench_cycles,11702
 rac_sched,bench_payload_gbps,1600.2
-rac_sched,cell_area_um2,5652.65
+rac_sched,cell_area_um2,5497.4
 rac_sched,core_area_um2,9844.42
 rac_sched,die_area_um2,10279.2
 rac_sched,excepted_endpoints,0
@@ -26,10 +26,10 @@ rac_sched,power_mw,29.4129
 rac_sched,setup_slack_ns,0.004236
 rac_sched,synth_cells,23831
 rac_sched,timed_endpoints,36896
-rac_sched,wire_length_um,384204
+rac_sched,wire_length_um,422608
 rac_top,bench_cycles,11702
 rac_top,bench_payload_gbps,1600.2
-rac_top,cell_area_um2,3896.27
+rac_top,cell_area_um2,3983.55
 rac_top,core_area_um2,129472
 rac_top,die_area_um2,131704
 rac_top,excepted_endpoints,892
@@ -41,4 +41,4 @@ rac_top,power_mw,372.693
 rac_top,setup_slack_ns,0.005853
 rac_top,synth_cells,11944
 rac_top,timed_endpoints,24984
-rac_top,wire_length_um,632832
+rac_top,wire_length_um,640937
