@@ -6,9 +6,12 @@ step by step. Findings R1 to R11 come from the plan's review and S1 to S5 from a
 review of the plan. Findings A1 to A6 come from further cases that we worked through the
 plan, covering area and pin counts against the floorplan, timing budgets, the clock and
 power plans and the design's hazards. Findings C1 to C9 come from a read of the routed
-design and its whole sign-off at commit abedc2b, and H1 and H2 from a read of the hand-off views.
-Each finding has been fixed in the plan or the Eufaula-RAC interface unless the table gives
-a reason.
+design and its whole sign-off at commit abedc2b. Findings H1 to H7 come from a read of
+release 1.0 (commit 9aacb2e) and its hand-off, and D1 to D9 from a review of the clock
+changes made for release 1.1 (scan chains by clock branch, hold repair without padding, the
+client window and the top's balance), in which cases were worked at SS and FF on the flow's
+layouts by reviewers who had no part in the changes. Each finding has been fixed in the
+plan or the Eufaula-RAC interface unless the table gives a reason.
 
 Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
 runs pass at commit 956075d, with ``bash tb/run.sh`` and with the sign-off command's bench
@@ -449,3 +452,114 @@ input. Problems that the runs found by themselves are described in the run recor
        SS, hold -20.2 ps at the top's return registers at FF). The own flat check reads the
        same files in the layout tool's timer and gives -8.0 ps setup and -3.1 ps hold at SS,
        so the two timers still differ by several picoseconds, which stays open.
+   * - H3
+     - The top's constraints leave out the 10% SRAM derate that both partitions apply, so
+       flat timing and the hand-off time all 42 SRAMs at 5%.
+     - Medium
+     - The top's constraints give the partitions' SRAM cells their 10% each way wherever
+       those cells are loaded, which is flat timing (commit 2f0c266).
+     - Own flat timing and ``make flat-timing`` read the top's constraints with the SRAM
+       cells loaded, in the release run (run record "Release 1.1"). Passes for the derate;
+       the flat results are in that record.
+   * - H4
+     - The channel's clock budget of 280 ps within 20 ps does not protect the 640 ps
+       insertion limit: a channel at 300 ps puts its latest SRAM pin at about 643 ps.
+     - Medium
+     - The own clock report allows a channel's mean only 15 ps above 280 ps, and the clock
+       budget document derives that bound from the trunk and the limit (commit 2f0c266).
+     - Own clock report, ``clock_budget_rac_channel_*``, in the release run. Passes for the
+       mean. Review row D2 found that the latest pin can be a flop well above the mean,
+       which the bound does not cover; that part stays open.
+   * - H5
+     - The README says "signed off" while the own checks print ``OWN CHECKS OPEN`` for the
+       port skew (54.4 ps against the plan's 40 ps aim).
+     - High
+     - The README now says that release 1.0 passed the sign-off command but not the own
+       checks, and claims no sign-off while the port skew is open. Neither way of settling
+       the aim (meeting it, or changing the plan's aim to the offsets set on purpose with a
+       check of each port register against its planned arrival) is done.
+     - README, section Status. Open.
+   * - H6
+     - The figures disagree between files: the pending row, the plan's client window
+       (-40 ps and "up to 45 ps" of hold against -30 ps in the constraints) and the hold
+       closure record's tables, which come from an older commit.
+     - Low
+     - The pending row quotes the release run, the plan gives the -30 ps window of the
+       constraints with its reason, and the figures of release 1.1 are taken from its run
+       (run record "Release 1.1").
+     - Read of the plan, the constraints, ``signoff/pending`` and the run records against
+       the release run. The hold closure record keeps its 1.0 tables with their commit, and
+       its 1.1 figures are in the release record.
+   * - H7
+     - The hand-off makefile is written as nested ``$(if $(filter ...))`` expressions that a
+       reader cannot follow.
+     - Low
+     - Plain rules, one for each kind of view (commit eff6078).
+     - ``make -n handoff`` and ``make -n flat-timing`` print the same commands as before the
+       change, apart from spaces; ``make handoff`` runs in the release run. Passes.
+   * - D1
+     - The -36 ps client window trades the wrong way. In the top's own timing it buys about
+       6 ps of hold at FF for 16 ps of setup at SS, but flat timing counts the client
+       inputs from a mean about 23 ps later at SS (587.0 against 564.4 ps), where hold has
+       27 to 40 ps to spare and setup is short: ``u_channel3`` client inputs at -2.0 ps in
+       flat timing on the flow's extraction.
+     - High
+     - The window is back at -30 ps (run record "Hold repair without padding").
+     - The release run's own flat timing and the top's ``slack``. Sign-off of e477d44 had
+       confirmed it (flat setup -8.0 ps at SS). See the release record for 8f8fc1e.
+   * - D2
+     - With every partition held 12 ps after the common time the latest clock pin is over
+       640 ps on the flow's figure (648.7 ps), and the channel budget's bound on the mean
+       does not cover a flop 22.6 ps above it.
+     - High
+     - The balance limit is back at 4 ps. A bound on the channel's last flop is not added.
+     - Own ``clock_insertion_ss`` in sign-off: 664.6 ps at e477d44. See the release record
+       for 8f8fc1e. The bound on the last flop stays open.
+   * - D3
+     - Without padding, the top's hold margins rest on the flow's 10 ps alone: 15
+       endpoints under 10 ps at FF in the top's own timing, 5.7 ps flat.
+     - Medium
+     - The top keeps hold padding (``hold_padding``); the partitions do not pad.
+     - Sign-off of e477d44 missed the top's hold by 9.6 ps at FF on a scan hop into the
+       return3 station. See the release record for 8f8fc1e.
+   * - D4
+     - The return path of ``u_channel0`` into its return station is the top's worst setup
+       path, 16.4 ps at SS, under the ECO's 25 ps margin.
+     - Medium
+     - None beyond the change back to the 4 ps balance limit, which moves ``u_channel0``
+       back to the common time.
+     - The top's ``slack`` in the release run.
+   * - D5
+     - Holding the partitions 12 ps after the common time widens the skew between
+       stations and partitions beyond the listed 54.4 ps.
+     - Medium
+     - Reverted with the balance limit.
+     - Own ``clock_skew_port_*`` in the release run; the pending row quotes it.
+   * - D6
+     - A port delay with a reference pin earns no credit for the clock path that the
+       reference shares with the capture register (16.8 ps at FF for ``client0``), and the
+       side that pays moves between the top's own timing and flat timing.
+     - Low
+     - None in 1.1. A reference for the client inputs that earns that credit was not
+       tried.
+     - Open.
+   * - D7
+     - The scheduler's ``return_data`` registers sit on the ungated root branch, and their
+       port hop carries 2,201 hold cells (about 47 ps each at FF); the next hop into the
+       buffer words has 16.6 ps of hold and 89 ps of setup at SS.
+     - Low
+     - An earlier branch of 6 to 10 ps for those registers would move part of the hold to
+       the next hop, which has setup to pay for it. Not tried.
+     - Open, with the scheduler's hold cells above their 3.3% aim.
+   * - D8
+     - Scan chains by clock branch: 16 of 11,237 hops in the channel and 16 of 8,520 in the
+       scheduler still cross branches, with at least 84.0 and 60.4 ps of hold at FF.
+     - Low
+     - None needed.
+     - Scan shift simulation of every chain in the release run.
+   * - D9
+     - The SRAM derate at the top matches the partitions' constraints
+       (``fakeram_256x64`` and ``fakeram7_256x32``).
+     - Low
+     - None needed.
+     - Own flat timing in the release run.
