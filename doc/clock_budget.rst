@@ -226,3 +226,44 @@ port pairs against the 40 ps aim (release run of commit 9aacb2e):
 
 The latest clock pin is an SRAM clock pin, so it rests on the SRAM's typical-only model
 and is an estimate, as are the SRAM means above.
+
+The same report on the release 1.1 candidate (``make signoff`` of commit f3601af, run
+record "Release 1.1") reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Channel flops / SRAM clock pins, mean
+     - 283.1 / 284.5 ps
+     -
+     - 280 -20/+15 ps: met
+   * - Scheduler flops / SRAM clock pins, mean
+     - 238.8 / 243.2 ps
+     -
+     - 240 +/- 20 ps: met
+   * - Latest clock pin, flat (late arrival)
+     - 649.4 ps (a flop of ``u_channel2``)
+     - 382.3 ps
+     - 640 ps: missed at SS
+   * - Skew across the hierarchy, flat
+     - 58.3 ps
+     - 52.4 ps
+     - 120 ps: met
+   * - Skew in a channel / the scheduler
+     - 37.0 / 19.6 ps
+     - 25.9 / 15.9 ps
+     - 60 ps: met
+   * - Port registers against their stations
+     - 36.6 ps
+     - 34.4 ps
+     - 40 ps aimed at: met
+
+The channel's mean stays inside the bound that protects the limit, but its last flop now
+sits 23 ps above the mean (306.4 ps) in the new channel layout, where the flow's figures of
+commit cb87848 had 11.5 ps. The cause in the tree was not traced. The bound on the mean therefore
+no longer keeps the latest flop inside 640 ps. A bound on the last flop is needed as well
+(Eufaula-RAC design review, row D2).

@@ -159,3 +159,36 @@ most of the 10.95% at commit abedc2b, now take under 1%. In the partitions the h
 sit on the FIFO's and the request unit's own register-to-register paths and on the ports,
 whose windows give the top's clock offsets a margin (the channel's client inputs take
 hold from -30 ps).
+
+Release 1.1 candidate
+---------------------
+
+On the layouts of commit f3601af (the same as those of 8f8fc1e, which the flow builds
+alike), the partitions' hold repair no longer pads endpoints that meet the margin and the
+scan chains follow the clock branches, while the top keeps its padding (run records "Scan
+chains by clock branch" and "Hold repair without padding"). By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All hold cells
+     - Largest classes
+   * - ``rac_channel``
+     - 1,223 cells, 100.8 um2, 1.38%
+     - Client ports to the ingress registers 67.3 um2 (0.92%); scan hops 10.6 um2 in all
+   * - ``rac_sched``
+     - 2,704 cells, 207.3 um2, 3.77%
+     - Ports to the request unit 185.9 um2 (3.38%); scan hops 11.4 um2 in all
+   * - ``rac_top``
+     - 3,906 cells, 233.1 um2, 5.85%
+     - ``u_channel1`` to its return stations 57.2 um2 (1.44%); ``u_channel2`` to its return
+       stations 20.9 um2 (0.53%); scan hops 25.6 um2 in all
+
+The channel's FIFO-to-FIFO class, 300.2 um2 in release 1.0, is gone: it was made of scan
+hops across clock branches and of padding. The scheduler's ports into the request unit
+are what is left of its aim of 3.3%; they come from the return stations' offset and the
+ports' minimum delay of zero, and an earlier clock branch for the return data registers
+was not tried (Eufaula-RAC design review, row D7). The top's count includes the delay
+cells that repair placed as slew buffers, and its padding on the near channels' return
+outputs grew with the new channel layouts, so it stands above the 4.44% of release 1.0.

@@ -2,8 +2,107 @@ Release 1.1
 ===========
 
 Release 1.1 recovers hold cells through the clock structure and repairs the hand-off of
-release 1.0. Its candidate is commit f3601af, and ``make signoff`` from a clean clone of it
-with an empty ``build/`` was started at 22:45 UTC. Its results are not in this record yet.
+release 1.0. Its candidate, commit f3601af, passes the sign-off command at every level
+and misses two of the project's own checks, so it is not a release yet and is not tagged.
+
+Candidate f3601af
+-----------------
+
+One ``make signoff`` from a clean clone of commit f3601af with an empty ``build/`` ran from
+22:45 to 23:45 UTC, with ``SIGNOFF_JOBS=12``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rac_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rac_sched: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rac_top: 30 passed; not applicable: lock, frozen, antenna, faults
+   SCAN SHIFT PASS: 44 chains, 1961 bits each
+   FOUR STATE PASS: 13 outputs known from cycle 6 of clk and 2 of fabric_clk
+   MISS  clock_insertion_ss  649.4 ps (at most 640) at u_channel2/u_fifo.g_row[14].data[60]$_DFF_P_, late arrival
+   MISS  flat_timing_setup_func_ss  -1.3 ps at line_data[889], 1 endpoints below 0 (rac_top 1), TNS -1.3 ps
+   OWN CHECKS FAIL: 3 problems
+
+The third problem was the pending row of the port skew, which now passes (36.6 ps at SS
+against the 40 ps aim) and has been taken off the list. The two misses are listed in
+``signoff/pending`` with these figures. The lock check, which the clone cannot run without
+the locked files beside it, passes at every level in the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rac_channel``
+     - ``rac_sched``
+     - ``rac_top``
+   * - Setup at SS / hold at FF
+     - +13.8 / +8.2 ps
+     - +0.6 / +9.4 ps
+     - +7.9 / +11.0 ps
+   * - Cell area
+     - 7,298.9 um2
+     - 5,497.4 um2
+     - 3,983.5 um2
+   * - Hold cells (own check)
+     - 1.38%
+     - 3.77%
+     - 5.85%
+   * - ``power_mw``
+     - 80.06
+     - 29.54
+     - 374.74
+   * - Static IR drop
+     - 0.48%
+     - 0.26%
+     - 1.08%
+   * - Wire length
+     - 371.0 mm
+     - 422.6 mm
+     - 640.9 mm
+   * - SLVT share (own check)
+     - 6.2%
+     - 10.5%
+     - 19.4%
+
+The own clock report on the sign-off's parasitics: channel mean 283.1 ps (SRAMs 284.5 ps)
+and scheduler 238.8 ps (243.2 ps) at SS, inside their budgets; skew 37.0 ps in a channel
+and 19.6 ps in the scheduler; 58.3 ps across the hierarchy at SS and 52.4 ps at FF; port
+registers within 36.6 ps of their stations at SS and 34.4 ps at FF; the latest flop at
+649.4 ps at SS (late arrival), over the 640 ps limit. Flat timing on the sign-off's
+parasitics passes both modes at FF and the shift mode at SS. In the functional mode at SS
+one line output misses setup by 1.3 ps and the client inputs have +0.13 ps (``u_channel0``
+``lane_data[181]``); the worst flat hold is +8.2 ps at FF, at SRAM write data in the
+channels.
+
+The latest flop
+---------------
+
+The channel's own tree puts its last flop 23 ps above its mean (306.4 against 283.1 ps at
+SS), and ``u_channel2`` sits 11 ps after the top's common time on the one delay cell that
+keeps it no more than 4 ps early. A fine delay cell (``BUFx2`` in SLVT, about 12 ps)
+in place of the full one, in the top's balance, took the flow's latest flop from 638.4 to
+633.4 ps. Against the 11 ps by which the flat report reads above the flow, that is not
+enough, and it was not kept. A bound on the channel's last flop, or a shallower tree for
+the FIFO rows that hold it, is the next step (Eufaula-RAC design review, row D2).
+
+The line output
+---------------
+
+``line_data[889]`` passes the top's own sign-off, whose worst setup is +7.9 ps. Flat
+timing counts the output from the register nearest the mean of every register, which
+shares less of the clock tree with the line station than the top's own reference does.
+An ECO that repairs the line outputs against a budget 20 ps tighter, as the top already
+does for ``frame_sync``, was tried in the flow with the fine delay cell and gave +11.8 ps
+of setup at the top's flow; it was not run through sign-off and was not kept.
+
+What was not run
+----------------
+
+``signoff run signoff/LEVEL.toml --release`` was not run on this candidate, since the own
+checks do not pass. ``make handoff`` and ``make flat-timing`` on the candidate's build are
+in the run record's last section once they have run.
+
+Earlier candidate e477d44
+-------------------------
 
 An earlier candidate, commit e477d44, ran ``make signoff`` from a clean clone (21:17 to
 22:24 UTC) and was not signed off:
@@ -29,4 +128,5 @@ An earlier candidate, commit e477d44, ran ``make signoff`` from a clean clone (2
        port skew 54.8 ps at FF
 
 The run record "Hold repair without padding" gives the causes and what changed for
-f3601af.
+f3601af. The record figures of every level were written again with the sign-off's
+``--record`` on the layouts of 8f8fc1e, which f3601af builds alike.

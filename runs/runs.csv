@@ -63,3 +63,10 @@ signoff_release (make signoff),rac_top,sign-off,6.4,n/a,10.5,n/a,0,3912,9aacb2e
 signoff_release (--release),rac_channel,sign-off,12.2,n/a,10.0,n/a,0,7668,9aacb2e
 signoff_release (--release),rac_sched,sign-off,4.2,n/a,9.5,n/a,0,5653,9aacb2e
 signoff_release (--release),rac_top,sign-off,6.4,n/a,10.5,n/a,0,3912,9aacb2e
+hold_padding (no padding anywhere),rac_channel,5_eco,14.1,0,9.7,0,0,7336.7,e477d44
+hold_padding (no padding anywhere),rac_sched,5_eco,0.9,0,9.9,0,0,5476.0,e477d44
+hold_padding (no padding anywhere),rac_top,5_eco,16.3,0,8.4,0,0,3812.5,e477d44
+release_1_1 e477d44 (make signoff),rac_top,sign-off,7.9,n/a,-9.6,n/a,0,3812.6,e477d44
+release_1_1 (make signoff),rac_channel,sign-off,13.8,n/a,8.2,n/a,0,7298.9,f3601af
+release_1_1 (make signoff),rac_sched,sign-off,0.6,n/a,9.4,n/a,0,5497.4,f3601af
+release_1_1 (make signoff),rac_top,sign-off,7.9,n/a,11.0,n/a,0,3983.5,f3601af
