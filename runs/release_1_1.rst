@@ -78,11 +78,28 @@ The latest flop
 
 The channel's own tree puts its last flop 23 ps above its mean (306.4 against 283.1 ps at
 SS), and ``u_channel2`` sits 11 ps after the top's common time on the one delay cell that
-keeps it no more than 4 ps early. A fine delay cell (``BUFx2`` in SLVT, about 12 ps)
-in place of the full one, in the top's balance, took the flow's latest flop from 638.4 to
-633.4 ps. Against the 11 ps by which the flat report reads above the flow, that is not
-enough, and it was not kept. A bound on the channel's last flop, or a shallower tree for
-the FIFO rows that hold it, is the next step (Eufaula-RAC design review, row D2).
+keeps it no more than 4 ps early. The flat report reads the latest flop 11 ps above the
+flow's own figure (649.4 against 638.4 ps), so the flow has to reach about 628 ps. Two
+attempts after the run, in the flow only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Latest flop in the flow (SS)
+     - Result
+   * - A fine delay cell (``BUFx2`` in SLVT, about 12 ps) in the top's balance in place of
+       a full one where the full one overshoots
+     - 633.4 ps with the swap; the balance then added a second fine cell, and with a
+       smaller step no swap was made (638.2 ps)
+     - not enough, not kept
+   * - The channel's tree bounded to 30 ps of skew (50 ps before)
+     - 711.9 ps: the tree came out two levels deeper (channel mean 367.6 ps at SS), and the
+       channel's setup fell to +2.4 ps
+     - worse, not kept
+
+A bound on the channel's last flop in its own budget, or a shallower tree for the FIFO rows
+that hold the latest flops, is the next step (Eufaula-RAC design review, row D2).
 
 The line output
 ---------------
@@ -91,8 +108,10 @@ The line output
 timing counts the output from the register nearest the mean of every register, which
 shares less of the clock tree with the line station than the top's own reference does.
 An ECO that repairs the line outputs against a budget 20 ps tighter, as the top already
-does for ``frame_sync``, was tried in the flow with the fine delay cell and gave +11.8 ps
-of setup at the top's flow; it was not run through sign-off and was not kept.
+does for ``frame_sync``, took the line outputs out of the worst flat paths in the flow
+(flat timing on the flow's own extraction, top setup +11.7 ps in its own timing), and left
+the client input ``lane_data[181]`` of ``u_channel0`` at -0.2 ps there. It was not run
+through sign-off and was not kept.
 
 What was not run
 ----------------
