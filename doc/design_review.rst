@@ -441,17 +441,20 @@ input. Problems that the runs found by themselves are described in the run recor
        listed driver that has parasitics fails too (Eufaula-RAC integration notes, section
        Hand-off views).
      - ``make handoff``, ``make flat-timing`` and ``make handoff-fails`` on the routed levels
-       and whole sign-off runs of the release build at the head of ``main``. Every netlist
-       and SPEF has the sum of the sign-off's file, every view reads back, and in all four
-       flat runs the 46 drivers without parasitics are the listed ones: 10 carry outputs in
-       each channel copy, 5 in the scheduler and the top's unread ``ahb_htrans[0]``. ``make
-       handoff-fails`` shows the copy stopping on a channel DEF with one cell moved and on a
-       level without a run, and the list failing on a net left out of the scheduler's SPEF
-       and on a listed driver that has parasitics. Passes. The flat timing of these views in
-       OpenSTA misses at this layout (setup -2.2 ps at ``u_channel3`` ``lane_data[219]`` at
-       SS, hold -20.2 ps at the top's return registers at FF). The own flat check reads the
-       same files in the layout tool's timer and gives -8.0 ps setup and -3.1 ps hold at SS,
-       so the two timers still differ by several picoseconds, which stays open.
+       and whole sign-off runs of the build of commit e477d44, and ``make handoff`` and
+       ``make flat-timing`` again on the release 1.1 candidate f3601af (run record "Release
+       1.1"). Every netlist and SPEF has the sum of the sign-off's file and every view reads
+       back. On f3601af the 49 drivers without parasitics in all four flat runs are the
+       listed ones (11 carry outputs in each channel copy, 4 in the scheduler and the top's
+       unread ``ahb_htrans[0]``), after the list took one new carry output of the channel and
+       dropped one of the scheduler that now drives a net. ``make handoff-fails`` shows the
+       copy stopping on a channel DEF with one cell moved and on a level without a run, and
+       the list failing on a net left out of the scheduler's SPEF and on a listed driver that
+       has parasitics. Passes for the parasitics. The flat timing of the candidate's views in
+       OpenSTA misses hold at FF by 4.0 ps at 15 endpoints (the client ``valid_port``
+       inputs of ``u_channel1`` and ``u_channel2`` and the top's return registers), where the
+       own flat check reads the same files in the layout tool's timer and passes with
+       +8.2 ps, so the two timers still differ by several picoseconds. That stays open.
    * - H3
      - The top's constraints leave out the 10% SRAM derate that both partitions apply, so
        flat timing and the hand-off time all 42 SRAMs at 5%.

@@ -113,12 +113,36 @@ does for ``frame_sync``, took the line outputs out of the worst flat paths in th
 the client input ``lane_data[181]`` of ``u_channel0`` at -0.2 ps there. It was not run
 through sign-off and was not kept.
 
+Hand-off of the candidate
+-------------------------
+
+``make handoff`` and ``make flat-timing`` ran on the candidate's build after the sign-off
+(00:26 to 00:36 UTC, with the list of drivers without parasitics brought up to the
+candidate's netlists in commit 0bc2d38). Every view reads back, the resolved SDC of every
+level, mode and corner gives the project's port slacks within 0.0005 ps, and the netlists
+and SPEF are the sign-off's own files. The flat timing of the hand-off in OpenSTA:
+
+.. code-block:: text
+
+   mode   corner  setup ps  failing   hold ps  failing  parasitics
+   func   ss           0.3        0      11.3        0  49 of 223485 drivers unannotated
+   func   ff         147.5        0      -4.0       15  49 of 223485 drivers unannotated
+   shift  ss        1919.1        0       9.8        0  49 of 223485 drivers unannotated
+   shift  ff        2942.9        0      -5.2       15  49 of 223485 drivers unannotated
+
+The hold misses at FF are the client ``valid_port`` inputs of ``u_channel1`` and
+``u_channel2`` (-4.0 ps) and the top's return registers (-2.5 ps). The own flat check reads
+the same netlists and parasitics in the layout tool's timer and passes hold at FF with
++8.2 ps, so the timers differ by about 12 ps there. An integrator whose timer agrees with
+OpenSTA sees those misses. They are open (Eufaula-RAC design review, row H2).
+
 What was not run
 ----------------
 
 ``signoff run signoff/LEVEL.toml --release`` was not run on this candidate, since the own
-checks do not pass. ``make handoff`` and ``make flat-timing`` on the candidate's build are
-in the run record's last section once they have run.
+checks do not pass. CI's steps after the route gate (early sign-off, the checks' bad-input
+runs and the equivalence of the routed netlists) were run by hand on the candidate's build
+and pass; ``.ci/run`` itself was not run.
 
 Earlier candidate e477d44
 -------------------------
