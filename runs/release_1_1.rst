@@ -24,7 +24,8 @@ One ``make signoff`` from a clean clone of commit f3601af with an empty ``build/
 
 The third problem was the pending row of the port skew, which now passes (36.6 ps at SS
 against the 40 ps aim) and has been taken off the list. The two misses are listed in
-``signoff/pending`` with these figures. The lock check, which the clone cannot run without
+``signoff/pending`` with these figures, and ``make own-checks`` on the same build at commit
+ef9480e then printed ``OWN CHECKS OPEN: 2 misses, each in signoff/pending``. The lock check, which the clone cannot run without
 the locked files beside it, passes at every level in the working tree.
 
 .. list-table::
