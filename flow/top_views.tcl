@@ -171,8 +171,11 @@ proc delay_chain {net} {
   return $chain
 }
 
-proc add_delay {net} {
+proc add_delay {net {master ""}} {
   global balance_buffer
+  if {$master eq ""} {
+    set master $balance_buffer
+  }
   set block [ord::get_db_block]
   set pin [delay_input_pin $net]
   set source [$pin getNet]
@@ -183,12 +186,97 @@ proc add_delay {net} {
   }
   set output [odb::dbNet_create $block clock_delay_${count}_clk]
   $output setSigType CLOCK
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_delay_$count]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$count]
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
   [$delay findITerm A] connect $source
   [$delay findITerm Y] connect $output
   $pin connect $output
+}
+
+# Delay at SS that a delay cell in front of a target stands for: the step
+# for the full cell, or a fine cell's own from balance_fine_cells
+proc delay_of {inst} {
+  global balance_step balance_fine_cells
+  set master [[$inst getMaster] getName]
+  if {[info exists balance_fine_cells] && [dict exists $balance_fine_cells $master]} {
+    return [dict get $balance_fine_cells $master]
+  }
+  return $balance_step
+}
+
+proc chain_delay {net} {
+  set total 0.0
+  foreach inst [delay_chain $net] {
+    set total [expr {$total + [delay_of $inst]}]
+  }
+  return $total
+}
+
+# Masters whose delay comes nearest to need ps: full cells, the last of
+# them perhaps a fine cell
+proc group_cells {need} {
+  global balance_step balance_buffer balance_fine_cells
+  set best {}
+  set best_gap [expr {abs($need)}]
+  for {set count 1} {($count - 1) * $balance_step <= $need} {incr count} {
+    set options [concat [list $balance_buffer $balance_step] $balance_fine_cells]
+    foreach {master delay} $options {
+      set gap [expr {abs(($count - 1) * $balance_step + $delay - $need)}]
+      if {$gap < $best_gap - 0.05} {
+        set best_gap $gap
+        set best [concat [list $master] [lrepeat [expr {$count - 1}] $balance_buffer]]
+      }
+    }
+  }
+  return $best
+}
+
+# The delay chain of a target made up of the given masters, nearest first:
+# cells taken away or added at the near end, then swapped where the master
+# differs. Returns the number of changes.
+proc set_chain {net masters} {
+  set changed 0
+  set chain [delay_chain $net]
+  while {[llength $chain] > [llength $masters]} {
+    remove_delay [lindex $chain 0]
+    set chain [delay_chain $net]
+    incr changed
+  }
+  while {[llength $chain] < [llength $masters]} {
+    add_delay $net [lindex $masters [expr {[llength $masters] - [llength $chain] - 1}]]
+    set chain [delay_chain $net]
+    incr changed
+  }
+  foreach inst $chain master $masters {
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Masters for a partition that needs at least need ps more than its arrival
+# without delay cells: the fewest full cells that give it, and the last of
+# them the lightest fine cell that still does
+proc partition_cells {need} {
+  global balance_step balance_buffer balance_fine_cells
+  if {$need <= 0} {
+    return {}
+  }
+  set count [expr {int(ceil($need / $balance_step))}]
+  set masters [lrepeat $count $balance_buffer]
+  if {[info exists balance_fine_cells]} {
+    set fine [lsort -real -stride 2 -index 1 $balance_fine_cells]
+    foreach {master delay} $fine {
+      if {($count - 1) * $balance_step + $delay >= $need} {
+        lset masters 0 $master
+        break
+      }
+    }
+  }
+  return $masters
 }
 
 # The loads of the delay cell go back to its input net
@@ -272,25 +360,36 @@ proc balance_clock {corner estimate} {
 # the nets are routed: each target takes the number of cells nearest to its
 # distance from the common time. Where partition_early_limit is set, a
 # partition takes the fewest cells that leave it no more than that before
-# the common time.
+# the common time, and the last of them may be a fine cell
+# (balance_fine_cells) where a full one would overshoot.
 proc balance_clock_once {corner} {
-  global balance_step partition_early_limit
+  global balance_step partition_early_limit balance_fine_cells
   set times [clock_times $corner]
   set target [tcl::mathfunc::max {*}[lmap {name value} $times {
     if {[string match top_* $name]} {
       continue
     }
-    expr {[lindex $value 1] - [llength [delay_chain [clock_target_net $name]]] * $balance_step}
+    expr {[lindex $value 1] - [chain_delay [clock_target_net $name]]}
   }]]
   set changed 0
   dict for {name value} $times {
     set net [clock_target_net $name]
     set want [expr {$target + [clock_offset $name] - [lindex $value 1]}]
-    if {[string match top_* $name] || ![info exists partition_early_limit]} {
-      set count [expr {round($want / $balance_step)}]
-    } else {
-      set count [expr {int(ceil(($want - $partition_early_limit) / $balance_step))}]
+    if {![string match top_* $name] && [info exists partition_early_limit]} {
+      # The cells that leave the partition no more than the limit early,
+      # set in place: the nearest first, then cells added or taken away
+      set need [expr {$want - $partition_early_limit + [chain_delay $net]}]
+      set changed [expr {$changed + [set_chain $net [partition_cells $need]]}]
+      continue
     }
+    if {[info exists balance_fine_cells]} {
+      # The cells whose delay comes nearest to the group's distance from
+      # its place, set in place as for a partition
+      set masters [group_cells [expr {$want + [chain_delay $net]}]]
+      set changed [expr {$changed + [set_chain $net $masters]}]
+      continue
+    }
+    set count [expr {round($want / $balance_step)}]
     if {$count < 0} {
       set count [expr {-min(-$count, [llength [delay_chain $net]])}]
     }
@@ -303,5 +402,5 @@ proc balance_clock_once {corner} {
     }
     incr changed [expr {abs($count)}]
   }
-  puts [format "balance at %s: %.1f ps, %d delay cells added or taken away" $corner $target $changed]
+  puts [format "balance at %s: %.1f ps, %d delay cells added, taken away or changed" $corner $target $changed]
 }

@@ -69,12 +69,19 @@ set scan_exclude {*.u_sync_*.* u_reset_sync.*}
 # Placement
 set place_density 0.50
 
-# Clock trunk along the corridor, just below the partitions' clock pins.
-# Clock nets keep to M5 to M7, clear of the signals that crowd M2 to M4 in
-# the corridor, and are estimated on M6 until they are routed.
+# Clock trunk along the corridor, in its lower third, with a run up on M7
+# to each partition's clock pin. Clock nets keep to M5 to M7, clear of the
+# signals that crowd M2 to M4 in the corridor, and are estimated on M6 until
+# they are routed. At 31.38 um, just below the pins, the corridor's top
+# third carries 40 to 50 M6 wires in every 4 um west of the scheduler, and
+# the west trunk took 36 um of M4 there: the west channels' pins came 22 ps
+# after the east ones at SS, the common time with them, and the east
+# channels 20 ps after it on their delay cells. At 10.8 um, where M6 is
+# nearly empty, the west came 20 ps earlier (the latest flop in the flow
+# from 637.8 to 629.4 ps before the fine cells below).
 set clock_routing_layers {M5 M7}
 set clock_wire_layer M6
-set trunk_y 31.38
+set trunk_y 10.8
 set trunk_step 130.0
 set trunk_buffer BUFx16f_ASAP7_75t_R
 set branch_buffer BUFx12_ASAP7_75t_R
@@ -120,6 +127,13 @@ set balance_rounds 10
 # this many ps early. Holding every partition 12 ps after the common time
 # put the latest flop at 664.6 ps in sign-off, over the 640 ps limit.
 set partition_early_limit 4.0
+# Fine cells for the last delay cell in front of a partition pin, with the
+# delay each adds at SS in place. Swapped for the full cell in front of
+# u_channel2 on the routed top, BUFx2 in LVT took its pin 11.9 ps earlier
+# and in SLVT 19.1 ps earlier (9.6 and 7.2 ps at FF), with the same wires.
+# A full cell where a fine one does left a channel up to 20 ps after the
+# common time, and with it the latest flop.
+set balance_fine_cells {BUFx2_ASAP7_75t_SL 10.0 BUFx2_ASAP7_75t_L 17.0}
 
 # ECO on the routed top. The flow's extraction read the main reset's path
 # 13 ps faster, a 450 um path from u_channel3 to the fill monitor about
