@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/figures.tcl
 source flow/top_views.tcl
 source flow/eco_route.tcl
+source flow/leakage.tcl
 read_corners $timing_corners
 read_partition_views $timing_corners
 read_db $build_dir/5_route.odb
@@ -59,11 +60,13 @@ detailed_placement
 check_placement
 route_changes $before $build_dir/5_eco_drc.rpt
 
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC)
+recover_leakage $leakage_margin
+
 write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-read_sdc $::env(SDC)
 report_clock_times after $timing_corners
 report_figures after $timing_corners
 

@@ -118,7 +118,7 @@ route_script_4_groute := flow/global_route.tcl
 route_script_5_route := flow/route.tcl
 route_script_6_final := flow/finish.tcl
 route_script_5_eco := flow/eco.tcl
-route_sources_5_eco := flow/eco_route.tcl
+route_sources_5_eco := flow/eco_route.tcl flow/leakage.tcl
 route_previous_3_cts := 2_place
 route_previous_4_groute := 3_cts
 route_previous_5_route := 4_groute
@@ -199,7 +199,7 @@ top_previous_5_route := 4_groute
 top_previous_5_eco := 5_route
 top_previous_6_final := 5_eco
 top_output = $(if $(filter 6_final,$(1)),final,$(1))
-top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/config/common.tcl $(PNR_OPTIONS)
+top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/leakage.tcl flow/config/common.tcl $(PNR_OPTIONS)
 top_views := $(foreach level,$(LAYOUT_PARTITIONS),$(foreach corner,ss ff,$(LAYOUT_BUILD)/$(level)/$(level)_$(corner).lib))
 
 define top_stage_rules

@@ -51,3 +51,8 @@ set abstract_corner ss
 
 # ECO on the routed database: repairs in this order
 set eco_actions {setup hold}
+# Leakage recovery after the ECO's repairs: a cell moves to a higher
+# threshold flavour only where every path through it keeps this much setup
+# in the flow's own timing (ps), which covers the flow's gap to sign-off and
+# to flat timing
+set leakage_margin 30.0
