@@ -60,9 +60,15 @@ detailed_placement
 check_placement
 route_changes $before $build_dir/5_eco_drc.rpt
 
+# Leakage recovery keeps the repair's tighter budgets on the inputs that
+# top registers capture
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_sdc $::env(SDC)
+foreach {port budget} $flat_input_budgets {
+  set_input_delay -max [expr {$budget + $flat_input_margin}] {*}[at_mean_arrival clk] [get_ports $port]
+}
 recover_leakage $leakage_margin
+read_sdc $::env(SDC)
 
 write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def

@@ -130,7 +130,8 @@ set partition_early_limit 4.0
 # Fine cells for the last delay cell in front of a partition pin, with the
 # delay each adds at SS in place. Swapped for the full cell in front of
 # u_channel2 on the routed top, BUFx2 in LVT took its pin 11.9 ps earlier
-# and in SLVT 19.1 ps earlier (9.6 and 7.2 ps at FF), with the same wires.
+# and in SLVT 19.1 ps earlier (4.6 and 7.2 ps at FF), with the same wires.
+# In front of a tap, which loads it less, each saves about 40% less.
 # A full cell where a fine one does left a channel up to 20 ps after the
 # common time, and with it the latest flop.
 set balance_fine_cells {BUFx2_ASAP7_75t_SL 10.0 BUFx2_ASAP7_75t_L 17.0}
