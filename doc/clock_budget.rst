@@ -58,16 +58,22 @@ Trunk
 -----
 
 The ``clk`` pin at the north centre of the die drives a wire straight down over
-``u_sched`` on M7 to the root buffer in the corridor. From the root, BUFx16f buffers at
-most 130 um apart run west and east to a node between each pair of channels and on to
-the channels' clock pins, on wide wires (0.16 um on M6 and M7). The scheduler's pin is
-close to the root, so its branch runs out and back to take about the same mix of cell and
-wire delay as a channel branch. The top's flops form twelve groups, each branching off
-the trunk where its partition's pin buffer does, with a tap and a tree of its own; the run
-record "Hold closure of the top" describes them and their offsets. BUFx2 delay cells
-stand between the last trunk or tap buffer of a target and its input net. They are set
-once, in three rounds on the extracted wires after detailed routing, with the changed
-clock nets routed again between the rounds and before the only hold repair.
+``u_sched`` on M7 to the root buffer in the corridor. The trunk runs 10.8 um above the
+corridor's south edge, where M6 is nearly free, and not just below the partitions' pins,
+where the channel buses fill M6 and the west trunk was pushed onto M4 and came 22 ps late
+(run record "Release 1.1"). From the root, BUFx16f buffers at most 130 um apart run west
+and east to a node between each pair of channels and on to a buffer under each channel's
+clock pin, which drives a run of about 23 um up on M7 to the pin. Trunk and runs use wide
+wires (0.16 um on M6 and M7). The scheduler's pin is close to the root, so its branch runs
+out and back to take about the same mix of cell and wire delay as a channel branch. The
+top's flops form twelve groups, each branching off the trunk where its partition's pin
+buffer does, with a tap and a tree of its own; the run record "Hold closure of the top"
+describes them and their offsets. BUFx2 delay cells stand between the last trunk or tap
+buffer of a target and its input net: a full cell in RVT (about 29 ps at SS with its
+wire), and as the last of a chain a fine cell in LVT (17 ps) or SLVT (10 ps) where a full
+one would overshoot. They are set in three rounds on the extracted wires after detailed
+routing, with the changed clock nets routed again between the rounds and before the only
+hold repair.
 
 What the chip must deliver at ``clk``
 -------------------------------------
@@ -76,8 +82,8 @@ The block's figures assume a clock at the ``clk`` pin with a slew of about 50 ps
 and 25 ps at FF (the timing views' driving cell, a ``BUFx4`` in LVT), and no more than
 the 20 ps of setup and 8 ps of hold uncertainty that its constraints carry. The chip's
 spine should join the pin from the north, on M7 or above, at the middle of the north
-edge (x = 443.4 um). The pin's own wire is about 117 um of M7 down to the root buffer, so
-the spine sees about 15 fF. Every figure below counts from the pin, so the chip adds its
+edge (x = 443.4 um). The pin's own wire is about 138 um of M7 down to the root buffer, so
+the spine sees about 16 fF. Every figure below counts from the pin, so the chip adds its
 own latency to the pin on top.
 
 Measured figures
@@ -227,8 +233,47 @@ port pairs against the 40 ps aim (release run of commit 9aacb2e):
 The latest clock pin is an SRAM clock pin, so it rests on the SRAM's typical-only model
 and is an estimate, as are the SRAM means above.
 
-The same report on the release 1.1 candidate (``make signoff`` of commit f3601af, run
-record "Release 1.1") reads:
+Release 1.1 (``make signoff`` of commit df7fd16, run record "Release 1.1") keeps both
+partitions' trees and moves the top's trunk into the corridor's free M6 lane, with fine
+delay cells in the balance. The top on the partitions' views, in the flow after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Pin at SS
+     - Flops at SS
+     - Pin at FF
+     - Flops at FF
+   * - ``u_channel0``
+     - 267.3 to 304.1
+     - 515.1 / 558.3 / 601.5
+     - 151.3 to 172.8
+     - 289.1 / 316.7 / 344.4
+   * - ``u_channel1``
+     - 268.4 to 305.5
+     - 516.5 / 559.9 / 603.2
+     - 152.3 to 174.1
+     - 290.3 / 318.1 / 346.0
+   * - ``u_sched``
+     - 309.6 to 354.1
+     - 520.2 / 560.8 / 601.4
+     - 172.2 to 197.0
+     - 289.1 / 313.6 / 338.0
+   * - ``u_channel2``
+     - 270.0 to 308.7
+     - 517.4 / 561.6 / 605.8
+     - 153.8 to 176.0
+     - 291.4 / 319.4 / 347.5
+   * - ``u_channel3``
+     - 268.5 to 306.7
+     - 516.0 / 559.9 / 603.8
+     - 152.5 to 174.2
+     - 290.1 / 317.9 / 345.7
+
+The common time is 559.9 ps at SS, set by ``u_channel1``, and every partition lies
+within 1.7 ps of it. The top has 51 delay cells. The project's flat clock report on the
+sign-off's parasitics reads:
 
 .. list-table::
    :header-rows: 1
@@ -246,24 +291,25 @@ record "Release 1.1") reads:
      -
      - 240 +/- 20 ps: met
    * - Latest clock pin, flat (late arrival)
-     - 649.4 ps (a flop of ``u_channel2``)
-     - 382.3 ps
-     - 640 ps: missed at SS
+     - 610.3 ps (a flop of ``u_channel2``)
+     - 362.3 ps
+     - 640 ps: met
    * - Skew across the hierarchy, flat
-     - 58.3 ps
-     - 52.4 ps
+     - 62.5 ps
+     - 52.3 ps
      - 120 ps: met
    * - Skew in a channel / the scheduler
      - 37.0 / 19.6 ps
      - 25.9 / 15.9 ps
      - 60 ps: met
    * - Port registers against their stations
-     - 36.6 ps
-     - 34.4 ps
+     - 36.9 ps
+     - 34.5 ps
      - 40 ps aimed at: met
 
-The channel's mean stays inside the bound that protects the limit, but its last flop now
-sits 23 ps above the mean (306.4 ps) in the new channel layout, where the flow's figures of
-commit cb87848 had 11.5 ps. The cause in the tree was not traced. The bound on the mean therefore
-no longer keeps the latest flop inside 640 ps. A bound on the last flop is needed as well
-(Eufaula-RAC design review, row D2).
+The channel's last flop sits 23 ps above its mean (306.4 against 283.1 ps at SS), in the
+gated FIFO rows, whose clock gates came out in three sizes and two flavours and whose
+subtrees spread by about 20 ps each. The bound on the channel's mean therefore does not
+by itself keep the latest flop inside 640 ps (Eufaula-RAC design review, row D2); the
+30 ps that the trunk lane and the fine cells gained do, and the own clock report judges
+the latest flop directly.

@@ -10,7 +10,9 @@ design and its whole sign-off at commit abedc2b. Findings H1 to H7 come from a r
 release 1.0 (commit 9aacb2e) and its hand-off, and D1 to D9 from a review of the clock
 changes made for release 1.1 (scan chains by clock branch, hold repair without padding, the
 client window and the top's balance), in which cases were worked at SS and FF on the flow's
-layouts by reviewers who had no part in the changes. Each finding has been fixed in the
+layouts separately from the work on the changes. D10 to D16 come from the same kind of
+review of the top's trunk lane, the fine delay cells in its balance and the leakage
+recovery (commits 1342060 and 5c47cb4). Each finding has been fixed in the
 plan or the Eufaula-RAC interface unless the table gives a reason.
 
 Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
@@ -455,6 +457,12 @@ input. Problems that the runs found by themselves are described in the run recor
        inputs of ``u_channel1`` and ``u_channel2`` and the top's return registers), where the
        own flat check reads the same files in the layout tool's timer and passes with
        +8.2 ps, so the two timers still differ by several picoseconds. That stays open.
+       On the layouts of df7fd16, with the flow's own extraction, the gap at
+       ``u_channel2`` ``valid_port[1]`` at FF is 21.7 ps (+25.5 ps in the layout tool's
+       timer, +3.8 ps in OpenSTA). Each timer's ``at_mean_arrival`` picks its own register
+       nearest the mean (``u_channel2`` ``u_fifo.g_row[3].data[193]`` at 287.5 ps early
+       arrival, against ``u_channel0`` ``u_sigma_delta.next_quotient[159]`` at 273.5 ps),
+       and the two time the driving cell on the ``clk`` port at 6.4 and 20.4 ps.
    * - H3
      - The top's constraints leave out the 10% SRAM derate that both partitions apply, so
        flat timing and the hand-off time all 42 SRAMs at 5%.
@@ -516,8 +524,10 @@ input. Problems that the runs found by themselves are described in the run recor
        does not cover a flop 22.6 ps above it.
      - High
      - The balance limit is back at 4 ps. A bound on the channel's last flop is not added.
-     - Own ``clock_insertion_ss`` in sign-off: 664.6 ps at e477d44. See the release record
-       for 8f8fc1e. The bound on the last flop stays open.
+     - Own ``clock_insertion_ss`` in sign-off: 664.6 ps at e477d44, 649.4 ps at f3601af
+       and 610.3 ps at df7fd16, after the trunk lane and the fine delay cells (run record
+       "Release 1.1"). The bound on the last flop is still not added, and the own check
+       judges the latest flop.
    * - D3
      - Without padding, the top's hold margins rest on the flow's 10 ps alone: 15
        endpoints under 10 ps at FF in the top's own timing, 5.7 ps flat.
@@ -566,3 +576,68 @@ input. Problems that the runs found by themselves are described in the run recor
      - Low
      - None needed.
      - Own flat timing in the release run.
+   * - D10
+     - The fine cells' delays (10 and 17 ps at SS) were taken at a partition pin. In front of
+       a tap, which loads them less, SLVT in place of RVT saves 11.6 to 11.8 ps and LVT 7.4
+       to 7.5 ps, and a full cell inside a chain gives 22.3 to 23.3 ps against the 29 ps
+       step, so ``top_u_channel3``'s eight cells count 232 ps and give 188.6 ps. The ECO's
+       third round still changed a cell; a fourth would add one in front of
+       ``top_u_channel3``, which ends 6.6 ps before its place. Rounds five and six change
+       nothing, so the balance does not oscillate.
+     - Low
+     - None in 1.1. Rounds until nothing changes, and delays taken at the taps, are left
+       for later.
+     - Balance rounds four to six run on the routed top in a scratch session. Open.
+   * - D11
+     - The line groups sit on the common time at SS but 8.2 to 11.6 ps before
+       ``u_channel1`` at FF, because a full RVT cell is about 2.0 times slower at SS than
+       at FF, against 1.73 to 1.76 for the trunk and the partitions' trees. Own flat hold
+       at FF is +6.0 ps at ``line_data[688]``, under the flow's 10 ps margin.
+     - Medium
+     - None in the layout. The hand-off's flat timing in OpenSTA, which reads hold worse
+       than the own check (H2), is run on the release build.
+     - Own flat timing and ``make flat-timing`` in the release run (run record
+       "Release 1.1").
+   * - D12
+     - The fine cells follow the trunk closely enough: at ``u_channel2`` the pin moves by
+       10.9 / 7.6 ps (SS / FF) with an SLVT cell, 18.0 / 10.2 ps with LVT and 29.9 / 14.8 ps
+       with RVT, and at FF the partitions sit within 4.5 ps of ``u_channel1``. The comment
+       on the fine cells gave 9.6 ps at FF for the LVT swap, where 4.6 ps is right.
+     - Low
+     - Comment corrected (commit df7fd16).
+     - Cell swapped in place on the routed top at both corners. Closed.
+   * - D13
+     - Leakage recovery timed the top with the plain constraints, without the 20 ps that
+       the repair adds to the ``frame_sync`` budget, and swapped a cell on that path, which
+       fell to 16.1 ps against the repair's budget (25 ps margin).
+     - Medium
+     - Recovery applies the repair's input budgets (commit df7fd16); one cell fewer is
+       swapped.
+     - Top ECO of df7fd16; own flat timing in the release run. Closed.
+   * - D14
+     - No clock cell, port buffer, client buffer, scan enable buffer or hold cell was
+       swapped, and no swapped cell ends under 30 ps of setup or 15 ps of hold. Hold cells
+       keep their flavour only because every ``HB`` target matches the dont-use list, which
+       the script does not say. 295 cells on no constrained path of the functional mode were
+       swapped unchecked; shift-mode flat timing passes.
+     - Low
+     - None needed.
+     - Swapped cells listed from ``5_route.def`` and ``final.def`` against the flow's
+       timing. Closed.
+   * - D15
+     - The lower trunk lengthens the runs to the partitions' pins from about 4 um to
+       25 um, and their slew rises by 4.2 to 5.5 ps to at most 28.9 ps, under the 50 ps that
+       the block's figures assume. Skew across the hierarchy at FF falls from 66.8 to
+       58.8 ps in the flow. The top's balance may read a partition's FF latency at the SS
+       slew, which predates this change.
+     - Low
+     - None for the trunk. The slew lookup is not changed.
+     - Own clock checks in the release run. Closed for the trunk.
+   * - D16
+     - The chain code keeps the fine cell nearest the trunk buffer when cells are added,
+       removed and swapped, and picks the right chain for negative needs, needs between
+       steps and ties. On nominal delays a partition can end up to about 8 ps after the
+       common time.
+     - Low
+     - None needed.
+     - The chain procedures run on set needs in a scratch session. Closed.

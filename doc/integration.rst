@@ -56,7 +56,7 @@ Clocks and modes
 From the ``clk`` pin the block's tree reaches its flops and SRAMs at about 565 ps on
 average at SS and 310 ps at FF (at most 640 ps), which the chip's clock spine should take
 into account; the clock budget document gives the measured figures and what the pin
-expects. The pin drives about 117 um of M7 (about 15 fF) before the first buffer.
+expects. The pin drives about 138 um of M7 (about 16 fF) before the first buffer.
 
 There are two modes. In ``func`` both clocks run at speed and ``scan_en`` and
 ``test_mode`` are 0. In ``shift`` both clock pins carry the 200 MHz scan clock and the 44

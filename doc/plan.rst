@@ -692,7 +692,10 @@ The ``clk`` pin is at the centre of the north edge. Its first segment crosses ``
 on M7 to the corridor, about 117 um with no buffer, since the top cannot place cells over
 a partition. At about 12.5 ohm and 0.15 fF per um that is 1.5 kohm and 17 fF, about 13 ps.
 A trunk of placed buffers then runs east and west along the corridor to a clock pin on the
-south edge of each partition and to the top's flops.
+south edge of each partition and to the top's flops. The trunk now lies in the lower part
+of the corridor, clear of the channel buses, which lengthens the pin's wire to about
+138 um and adds a short run up to each partition's pin (clock budget document, section
+"Trunk").
 
 Each partition has a clock budget with two figures, insertion delay to flops and to SRAM
 clock pins, met within 20 ps. The plan started from 300 ps in a channel and 240 ps in the

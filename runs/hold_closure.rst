@@ -192,3 +192,13 @@ ports' minimum delay of zero, and an earlier clock branch for the return data re
 was not tried (Eufaula-RAC design review, row D7). The top's count includes the delay
 cells that repair placed as slew buffers, and its padding on the near channels' return
 outputs grew with the new channel layouts, so it stands above the 4.44% of release 1.0.
+
+In the release run of commit df7fd16 the partitions' hold cells are the same. The top has
+3,619 cells, 216.4 um2 (5.50%), with ``u_channel1`` and ``u_channel2`` to their return
+stations at 49.7 um2 (1.26%) and 42.2 um2 (1.07%) and scan hops at 26.4 um2. With the
+trunk in its new lane and the fine delay cells, the east channels lost the 20 ps that a
+full delay cell had put on them, so their hop into the return stations needs more hold
+than in f3601af. Both near return stations are held to their place 25 ps before the common
+time, while their paths have over 300 ps of setup at SS. An earlier place for them would
+widen the gap to the scheduler's port registers, which already reach 36.9 ps against the
+40 ps aim, so it was not tried.

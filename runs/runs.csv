@@ -70,3 +70,8 @@ release_1_1 e477d44 (make signoff),rac_top,sign-off,7.9,n/a,-9.6,n/a,0,3812.6,e4
 release_1_1 (make signoff),rac_channel,sign-off,13.8,n/a,8.2,n/a,0,7298.9,f3601af
 release_1_1 (make signoff),rac_sched,sign-off,0.6,n/a,9.4,n/a,0,5497.4,f3601af
 release_1_1 (make signoff),rac_top,sign-off,7.9,n/a,11.0,n/a,0,3983.5,f3601af
+release_1_1 trunk lane and fine delay cells (flow),rac_top,5_eco,13.72,0.0,10.97,n/a,n/a,4072.7,1342060
+release_1_1 leakage recovery (flow),rac_top,5_eco,10.01,0.0,11.5,n/a,n/a,3936.6,df7fd16
+release_1_1 df7fd16 (make signoff),rac_channel,sign-off,13.8,n/a,8.2,n/a,0,7298.9,df7fd16
+release_1_1 df7fd16 (make signoff),rac_sched,sign-off,0.6,n/a,9.4,n/a,0,5497.4,df7fd16
+release_1_1 df7fd16 (make signoff),rac_top,sign-off,5.0,n/a,10.7,n/a,0,3936.7,df7fd16
