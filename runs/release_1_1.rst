@@ -149,9 +149,9 @@ where the locked files lie beside it (04:38 to 05:35 UTC):
    SIGNOFF PASS rac_top: 31 passed; not applicable: frozen, antenna, faults
 
 The route gate and the equivalence of the routed netlists of CI pass on the release build
-(all three EQUIVALENT). ``.ci/run`` itself, its early sign-off and the checks' bad-input
-runs were not run on df7fd16; ``make signoff`` ran the layout, scan-shift and four-state
-checks and the own checks' bad-input runs.
+(all three EQUIVALENT). ``.ci/run`` ran on a clean clone of commit 882b440, which builds
+the same layouts as df7fd16, with an empty HOME and ``CI=true``, from 05:37 to 06:02 UTC,
+and passed every step.
 
 Earlier candidate f3601af
 -------------------------
