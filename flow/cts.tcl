@@ -1,6 +1,7 @@
 # Clock tree, constraints against the built tree, timing repair at both corners
 source flow/corners.tcl
 source flow/figures.tcl
+source flow/early_branch.tcl
 read_corners $timing_corners
 read_db $build_dir/2_place.odb
 read_sdc $::env(SDC)
@@ -92,6 +93,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Port registers on an earlier branch, where the level asks for one
+if {[info exists early_branch_cells]} {
+  early_branch $early_branch_cells $early_branch_offset $early_branch_levels $early_branch_buffers \
+    $early_branch_spread
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 report_figures tree $timing_corners
 
 # Repair at both corners

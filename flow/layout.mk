@@ -118,6 +118,7 @@ route_script_4_groute := flow/global_route.tcl
 route_script_5_route := flow/route.tcl
 route_script_6_final := flow/finish.tcl
 route_script_5_eco := flow/eco.tcl
+route_sources_3_cts := flow/early_branch.tcl
 route_sources_5_eco := flow/eco_route.tcl flow/leakage.tcl
 route_previous_3_cts := 2_place
 route_previous_4_groute := 3_cts
