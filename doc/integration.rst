@@ -314,6 +314,21 @@ does not give, and on a listed driver that has parasitics. The timing model of `
 is still written by the layout tool from its own extraction, so its arcs can differ
 slightly from a timing run on the SPEF.
 
+A net that crosses a partition's edge has two networks in the views: the top's, from its
+driver or loads to the partition's pin, and the partition's, from its port to the loads or
+driver inside. A timer that keeps one network per net, as OpenSTA does when each level's
+SPEF is read at its instance path, finds in the network that it keeps neither the driver
+nor the loads of the other side, and times each such net with the pins' capacitance alone:
+0.46 fF at the client input ``valid_port[1]`` of ``u_channel2``, where the two sides hold
+22.8 fF, so that the hold cell behind it came out 23 ps fast at FF. ``make flat-timing``
+therefore joins the two sides of every such net into one network
+(``scripts/handoff/stitch_spef.py``, 5,519 nets at 5,511 partition pins) and reads that file
+after the level SPEFs. A chip that times the hierarchy flat in such a timer needs the same
+file, or its own tool's stitching of hierarchical parasitics. The layout tool's timer joins
+the two sides itself, and gives the same capacitance and delay on both sides of the edge as
+OpenSTA with the stitched file (run record "Client inputs and the flat timing of the
+hand-off").
+
 The project's constraints count every port budget from the clock arrival at one register
 of the level, the one nearest the mean, which a procedure of the sign-off tools finds once
 the clock tree is built. Away from this project the resolved files are read instead, one

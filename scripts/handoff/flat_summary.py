@@ -50,7 +50,11 @@ def main():
             unread.append(f"{name}: no finished result in {folder}")
             continue
         figures = {}
+        notes = []
         for line in lines:
+            if line.startswith("note "):
+                notes.append(line[5:])
+                continue
             match = re.match(r"^(pass|miss) flat_timing_(setup|hold)_\S+  (.*)$", line)
             if not match:
                 continue
@@ -75,6 +79,7 @@ def main():
             table.append(f"{mode:6} {corner:6} {setup[0]:>9} {setup[1]:>8} {hold[0]:>9} {hold[1]:>8}  {parasitics}")
             details.append("")
             details.append(f"{name}: setup {setup[3]}, hold {hold[3]}")
+            details.extend(f"  {note}" for note in notes)
             for side, figure in (("setup", setup), ("hold", hold)):
                 if figure[2]:
                     details.append(f"  {side} endpoints below 0 by level: {figure[2]}")

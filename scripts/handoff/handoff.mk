@@ -280,13 +280,34 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 
 # Flat timing of the hand-off in OpenSTA, which reads every level's netlist,
-# the parasitics of each partition copy by its instance path and the top's
-# constraints. A run's
-# result.txt carries its verdict, and one that stops before its end fails.
+# the parasitics of each partition copy by its instance path, the nets that
+# cross a partition's edge stitched into one network each, and the top's
+# constraints. A run's result.txt carries its verdict, and one that stops
+# before its end fails.
 flat_netlists := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/$(level).v)
 flat_spef_files = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/$(level)_$(1).spef)
-flat_spefs = $(foreach level,$(HANDOFF_LEVELS),$(foreach path,$(or $(HANDOFF_INSTANCES_$(level)),.), \
+flat_level_spefs = $(foreach level,$(HANDOFF_LEVELS),$(foreach path,$(or $(HANDOFF_INSTANCES_$(level)),.), \
   $(path)=$(HANDOFF_BUILD)/$(level)/$(level)_$(1).spef))
+flat_stitched = $(FLAT_BUILD)/stitched_$(1).spef
+flat_spefs = $(flat_level_spefs) .=$(flat_stitched)
+
+# OpenSTA keeps one parasitic network for a net that crosses a partition's
+# edge, and finds in it neither the driver nor the loads of the other side,
+# so it would time each such net with the pins' capacitance alone (0.46 fF
+# where the two sides hold 22.8 fF at a client input). The stitched file
+# joins the two sides and is read last.
+flat_stitch_partitions = $(foreach level,$(HANDOFF_PARTITIONS),$(foreach path,$(HANDOFF_INSTANCES_$(level)), \
+  --partition $(path)=$(HANDOFF_BUILD)/$(level)/$(level)_$(1).spef))
+
+define flat_stitch_rules
+$(call flat_stitched,$(1)): $(call flat_spef_files,$(1)) scripts/handoff/stitch_spef.py
+	@mkdir -p $$(@D)
+	@$(PYTHON) -B scripts/handoff/stitch_spef.py --top $(HANDOFF_BUILD)/rac_top/rac_top_$(1).spef \
+	  $(call flat_stitch_partitions,$(1)) --out $$@.new
+	@mv $$@.new $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_stitch_rules,$(corner))))
 flat_runs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 flat_source := the hand-off views in $(HANDOFF_BUILD), read in OpenSTA
 
@@ -303,8 +324,10 @@ define flat_run
 endef
 
 define flat_run_rules
-$(FLAT_BUILD)/stamps/$(1)_$(2).sha256: $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_sdc,$(1)) FORCE
-	$$(call content_stamp,$(call flat_inputs,$(1),$(2)),$$(READBACK_VERSIONS) $(1) $(2) $(call flat_spefs,$(2)))
+$(FLAT_BUILD)/stamps/$(1)_$(2).sha256: $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_stitched,$(2)) \
+  $(call flat_sdc,$(1)) FORCE
+	$$(call content_stamp,$(call flat_inputs,$(1),$(2)) $(call flat_stitched,$(2)),$$(READBACK_VERSIONS) $(1) $(2) \
+	  $(call flat_spefs,$(2)))
 
 $(FLAT_BUILD)/$(1)_$(2)/result.txt: $(FLAT_BUILD)/stamps/$(1)_$(2).sha256
 	@echo "flat timing $(1) $(2)"
@@ -455,6 +478,13 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level))) $(FL
 	$(call handoff_flat_fails,spef_cut,$(flat_netlists),$(call handoff_bad_spefs,$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef),rac_channel=spef_ss=$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
 	@echo "flat timing with the scheduler's SPEF at u_channel2"
 	$(call handoff_flat_fails,spef_other,$(flat_netlists),$(call handoff_bad_spefs,$(call handoff_view,rac_sched,rac_sched_ss.spef)),rac_channel=spef_ss=$(call handoff_view,rac_sched,rac_sched_ss.spef))
+	@echo "stitching with the scheduler's SPEF as the top's"
+	@mkdir -p $(HANDOFF_BAD)/stitch_top
+	@! $(PYTHON) -B scripts/handoff/stitch_spef.py --top $(call handoff_view,rac_sched,rac_sched_ss.spef) \
+	  --partition u_channel0=$(call handoff_view,rac_channel,rac_channel_ss.spef) --out $(HANDOFF_BAD)/stitch_top/stitched.spef \
+	  > $(HANDOFF_BAD)/stitch_top/lines.txt 2>&1 || { echo "the stitching passed a top without partition pins"; exit 1; }
+	@grep "no net crosses" $(HANDOFF_BAD)/stitch_top/lines.txt \
+	  || { cat $(HANDOFF_BAD)/stitch_top/lines.txt; echo "the stitching did not stop on a top without partition pins"; exit 1; }
 	@echo "channel layout with one cell moved after its sign-off"
 	@mkdir -p $(HANDOFF_BAD)/other_layout/rac_channel $(HANDOFF_BAD)/other_layout/signoff
 	@ln -s $(abspath $(HANDOFF_SIGNOFF)/rac_channel) $(HANDOFF_BAD)/other_layout/signoff/rac_channel

@@ -41,4 +41,27 @@ foreach key $keys side {max min} {
   }
   judge $key [expr {$worst >= 0}] "[ps $worst] ps$where ($note)"
 }
+
+# The client inputs of the channels, whose margins release 1.1 aims at
+# (+20 ps of setup at SS and +10 ps of hold at FF): their worst paths, noted
+# and not judged
+if {$mode eq "func"} {
+  set clients [get_ports -quiet {client*_data* client*_valid*}]
+  if {![llength $clients]} {
+    error "no client input in $top"
+  }
+  foreach side {max min} name {setup hold} {
+    set report $out_dir/client_$name.txt
+    report_checks -from $clients -path_delay $side -format end -group_path_count 1 > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^(\S+)[ \t].*[ \t](-?[0-9.]+) \((MET|VIOLATED)\)$} $text -> pin slack]} {
+      error "no $name path from the client inputs in: [string range $text 0 300]"
+    }
+    set line "note flat_timing_client_${name}_${mode}_$::env(OWN_CORNER)  [format %.1f $slack] ps at $pin"
+    puts $result $line
+    puts $line
+  }
+}
 finish
