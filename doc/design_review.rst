@@ -456,13 +456,23 @@ input. Problems that the runs found by themselves are described in the run recor
        OpenSTA misses hold at FF by 4.0 ps at 15 endpoints (the client ``valid_port``
        inputs of ``u_channel1`` and ``u_channel2`` and the top's return registers), where the
        own flat check reads the same files in the layout tool's timer and passes with
-       +8.2 ps, so the two timers still differ by several picoseconds. That stays open.
+       +8.2 ps, so the two timers still differ by several picoseconds.
        On the layouts of df7fd16, with the flow's own extraction, the gap at
        ``u_channel2`` ``valid_port[1]`` at FF is 21.7 ps (+25.5 ps in the layout tool's
        timer, +3.8 ps in OpenSTA). Each timer's ``at_mean_arrival`` picks its own register
        nearest the mean (``u_channel2`` ``u_fifo.g_row[3].data[193]`` at 287.5 ps early
        arrival, against ``u_channel0`` ``u_sigma_delta.next_quotient[159]`` at 273.5 ps),
        and the two time the driving cell on the ``clk`` port at 6.4 and 20.4 ps.
+       The cause lies in the nets that cross a partition's edge: OpenSTA keeps one network
+       for each and times it with the pins' capacitance alone (0.46 fF against 22.8 fF at
+       that input), which also moves its mean arrival and with it the reference register.
+       ``make flat-timing`` now reads a stitched file of those nets last
+       (``scripts/handoff/stitch_spef.py``); on the release views it passes every mode and
+       corner, hold at FF +8.2 ps at SRAM write data in the channels and +16.2 ps at the
+       client inputs, and OpenSTA then gives the layout tool's capacitance and delay on a
+       probe net across the edge. ``make handoff-fails`` shows the stitching stop on a top
+       SPEF that crosses no partition (run record "Client inputs and the flat timing of
+       the hand-off"). Closed.
    * - H3
      - The top's constraints leave out the 10% SRAM derate that both partitions apply, so
        flat timing and the hand-off time all 42 SRAMs at 5%.
@@ -562,8 +572,13 @@ input. Problems that the runs found by themselves are described in the run recor
        buffer words has 16.6 ps of hold and 89 ps of setup at SS.
      - Low
      - An earlier branch of 6 to 10 ps for those registers would move part of the hold to
-       the next hop, which has setup to pay for it. Not tried.
-     - Open, with the scheduler's hold cells above their 3.3% aim.
+       the next hop, which has setup to pay for it. Tried three ways after the tree was
+       built, none adopted: one or two levels up (3.23% of hold cells, but 89.3 ps of skew
+       and the latest flop 42 ps later), a feed buffer per level-3 net (groups up to 48 ps
+       late, stopped) and one level up only (3.56%, 0.21 points fewer).
+     - Run record "Client inputs and the flat timing of the hand-off". Open, with the
+       scheduler's hold cells above their 3.3% aim; a tree with these registers as a cluster
+       of their own is not tried.
    * - D8
      - Scan chains by clock branch: 16 of 11,237 hops in the channel and 16 of 8,520 in the
        scheduler still cross branches, with at least 84.0 and 60.4 ps of hold at FF.

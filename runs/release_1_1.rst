@@ -134,7 +134,11 @@ extraction: each timer's ``at_mean_arrival`` picks a different register nearest 
 (Eufaula-RAC design review, row H2). An integrator whose timer agrees with OpenSTA sees
 these five misses, which are open. Their fix is more hold on the client valid inputs inside
 the channel, whose setup then pays about three times as much at SS, and a hold margin at
-the top that covers the timers' gap; neither was run.
+the top that covers the timers' gap; neither was run. The run record "Client inputs and
+the flat timing of the hand-off" later traced the gap to OpenSTA's reading of the nets that
+cross a partition's edge, which it timed without their wires; with those nets stitched,
+the flat timing of these same views passes every mode and corner, with +16.2 ps of hold at
+FF at the client inputs.
 
 What was not run
 ----------------

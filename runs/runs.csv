@@ -75,3 +75,11 @@ release_1_1 leakage recovery (flow),rac_top,5_eco,10.01,0.0,11.5,n/a,n/a,3936.6,
 release_1_1 df7fd16 (make signoff),rac_channel,sign-off,13.8,n/a,8.2,n/a,0,7298.9,df7fd16
 release_1_1 df7fd16 (make signoff),rac_sched,sign-off,0.6,n/a,9.4,n/a,0,5497.4,df7fd16
 release_1_1 df7fd16 (make signoff),rac_top,sign-off,5.0,n/a,10.7,n/a,0,3936.7,df7fd16
+client_inputs early branch attempt 5 (flow),rac_channel,5_eco,6.78,0.0,5.26,n/a,n/a,7294.1,f856bfe with the attempt's settings (not committed)
+client_inputs early branch attempt 5 (flow),rac_top,5_eco,-11.51,-57.5,7.96,n/a,n/a,3992.5,f856bfe with the attempt's settings (not committed)
+client_inputs early branch attempt 6 (flow),rac_channel,5_eco,1.9,0.0,10.03,n/a,n/a,7295.0,f856bfe with the attempt's settings (not committed)
+client_inputs early branch attempt 6 (flow),rac_top,5_eco,-4.49,-11.2,6.71,n/a,n/a,3907.8,f856bfe with the attempt's settings (not committed)
+client_inputs early branch attempt 6 (sign-off placement routing power slack),rac_channel,sign-off,1.6,n/a,8.1,n/a,n/a,7295.0,f856bfe with the attempt's settings (not committed)
+client_inputs return data attempt 1 (flow),rac_sched,5_eco,-0.78,n/a,5.56,n/a,n/a,5526.0,f856bfe with the attempt's settings (not committed)
+client_inputs return data attempt 3 (flow),rac_sched,5_eco,0.65,0.0,8.72,n/a,n/a,5528.5,f856bfe with the attempt's settings (not committed)
+client_inputs return stations 1 and 2 at -35 ps (flow),rac_top,5_eco,9.29,0.0,11.87,n/a,n/a,3909.0,f856bfe with the offsets (not committed)
