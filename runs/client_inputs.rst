@@ -249,10 +249,11 @@ release run, 64.95 mW without the SRAMs' ``macro_mw``) is 41.1 mW in the SRAMs' 
 Liberty power, 13.3 mW in flops, almost all of it clock pin power, 5.1 mW in the clock
 tree's 491 buffers, 5.2 mW in logic and 0.2 mW in hold cells, with leakage at the typical
 corner under 1.4 mW. The leakage recovery of release 1.1 saved 0.09 mW in the scheduler
-and 1.0 mW at the top. Neither attempt here lowers power: the channel's early branch adds
-0.17 mW, and the scheduler's adds 82 clock buffers for 210 hold cells fewer. What is left is
-the clock itself: fewer and smaller tree buffers, or fewer flops clocked each cycle, which
-changes the tree's budget or the RTL, and was not tried.
+and 1.0 mW at the top. That is the one attempt aimed at power. The channel's early branch
+adds 0.17 mW; the scheduler's adds 82 clock buffers for 210 fewer hold cells, and its power
+was not measured. What is left is the clock itself: fewer and smaller tree buffers, or
+fewer flops clocked each cycle, which changes the tree's budget or the RTL, and was not
+tried.
 
 What was not run
 ----------------
