@@ -249,16 +249,49 @@ release run, 64.95 mW without the SRAMs' ``macro_mw``) is 41.1 mW in the SRAMs' 
 Liberty power, 13.3 mW in flops, almost all of it clock pin power, 5.1 mW in the clock
 tree's 491 buffers, 5.2 mW in logic and 0.2 mW in hold cells, with leakage at the typical
 corner under 1.4 mW. The leakage recovery of release 1.1 saved 0.09 mW in the scheduler
-and 1.0 mW at the top. That is the one attempt aimed at power. The channel's early branch
-adds 0.17 mW; the scheduler's adds 82 clock buffers for 210 fewer hold cells, and its power
-was not measured. What is left is the clock itself: fewer and smaller tree buffers, or
-fewer flops clocked each cycle, which changes the tree's budget or the RTL, and was not
-tried.
+and 1.0 mW at the top. The channel's early branch adds 0.17 mW; the scheduler's adds 82
+clock buffers for 210 fewer hold cells, and its power was not measured. Two more attempts
+went at the clock tree itself, with larger clusters of sinks and so fewer tree buffers,
+each on the layouts of df7fd16 with the other partitions as they were (flow at four
+threads, then the level's sign-off with placement, routing, power and slack only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Tree buffers
+     - ``power_mw``
+     - Sign-off setup SS / hold FF
+     - Tree (flow, SS)
+     - Top on it
+   * - Channel, clusters of 60 sinks (40 in the release)
+     - 385 (491)
+     - 79.81 mW (79.95)
+     - +8.6 / +8.2 ps
+     - mean 282.9 ps, skew 23.8 ps (34.9), latest flop 294.3 ps (306.8)
+     - setup -7.8 ps at ``client0_credit_init`` in the ECO (the channel pins 12 ps later
+       and the credit output's arc 15 ps longer), hold cells 4.61%, port skew 36.7 ps,
+       client inputs flat +21.5 / +15.8 ps
+   * - Scheduler, clusters of 40 sinks (the tree builder's default in the release)
+     - 489 (495)
+     - 29.42 mW (29.45)
+     - -0.4 / +9.2 ps: ``slack`` fails
+     - mean 241.2 ps, skew 23.0 ps (20.3)
+     - not run
+
+The channel's larger clusters save 0.15 mW a copy, 0.59 mW for the four, which alone would
+leave the top at about 373.1 mW against 372.7 mW, and the top misses setup at the client
+credit outputs on them. The scheduler's save 0.04 mW, still 0.02 mW above its target, and
+miss setup. Neither was kept. The channel's larger clusters also shorten its tree and put
+the client inputs at +21.5 ps of flat setup, so they, with the top's balance tuned again
+for the credit outputs, are the next step for power, the latest flop and the client
+inputs together.
 
 What was not run
 ----------------
 
-No sign-off command run was made on the layouts of the scheduler's attempts or of the top
-of any attempt; the channel of attempt 6 ran placement, routing, power and slack only.
+No sign-off command run was made on the layouts of the scheduler's early-branch attempts or
+of the top of any attempt. The channel of attempt 6, the channel with clusters of 60 and the
+scheduler with clusters of 40 ran placement, routing, power and slack only.
 The release stays commit df7fd16; this record changes the flat timing of its hand-off, not
 its layouts.

@@ -83,3 +83,6 @@ client_inputs early branch attempt 6 (sign-off placement routing power slack),ra
 client_inputs return data attempt 1 (flow),rac_sched,5_eco,-0.78,n/a,5.56,n/a,n/a,5526.0,f856bfe with the attempt's settings (not committed)
 client_inputs return data attempt 3 (flow),rac_sched,5_eco,0.65,0.0,8.72,n/a,n/a,5528.5,f856bfe with the attempt's settings (not committed)
 client_inputs return stations 1 and 2 at -35 ps (flow),rac_top,5_eco,9.29,0.0,11.87,n/a,n/a,3909.0,f856bfe with the offsets (not committed)
+client_inputs channel tree clusters of 60 (sign-off placement routing power slack),rac_channel,sign-off,8.6,n/a,8.2,n/a,n/a,7316.3,f856bfe with the cluster size (not committed)
+client_inputs channel tree clusters of 60 (flow),rac_top,5_eco,-7.83,-22.3,8.55,n/a,n/a,3882.6,f856bfe with the cluster size (not committed)
+client_inputs scheduler tree clusters of 40 (sign-off placement routing power slack),rac_sched,sign-off,-0.4,n/a,9.2,n/a,n/a,5504.6,f856bfe with the cluster size (not committed)
