@@ -294,4 +294,8 @@ No sign-off command run was made on the layouts of the scheduler's early-branch 
 of the top of any attempt. The channel of attempt 6, the channel with clusters of 60 and the
 scheduler with clusters of 40 ran placement, routing, power and slack only.
 The release stays commit df7fd16; this record changes the flat timing of its hand-off, not
-its layouts.
+its layouts. ``.ci/run`` on a clean clone of commit 5e9b9da, with an empty HOME and
+``CI=true``, passed every step from 08:22 to 08:45 UTC, and its routed DEFs of all three
+levels are byte for byte those of the release build, so the flow code of commit f856bfe
+leaves the layouts as they were. ``make handoff-fails`` on the release build with the
+scripts of commit df47901 passed, the new stitching case included.
