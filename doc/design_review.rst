@@ -496,10 +496,11 @@ input. Problems that the runs found by themselves are described in the run recor
        port skew (54.4 ps against the plan's 40 ps aim).
      - High
      - The README now says that release 1.0 passed the sign-off command but not the own
-       checks, and claims no sign-off while the port skew is open. Neither way of settling
-       the aim (meeting it, or changing the plan's aim to the offsets set on purpose with a
-       check of each port register against its planned arrival) is done.
-     - README, section Status. Open.
+       checks, and claims no sign-off while the port skew is open. Release 1.1 settles it by
+       meeting the aim: the port registers lie within 36.9 ps of their stations at SS and
+       34.5 ps at FF, and the own checks print ``OWN CHECKS PASS``.
+     - README, section Status, and the own clock report in the release run of df7fd16
+       (run record "Release 1.1"). Closed.
    * - H6
      - The figures disagree between files: the pending row, the plan's client window
        (-40 ps and "up to 45 ps" of hold against -30 ps in the constraints) and the hold
