@@ -28,3 +28,14 @@ proc read_corners {corners} {
     }
   }
 }
+
+# Delay cells serve hold repair alone: slew and setup repair keep to buffers,
+# so that every delay cell in a layout is one that hold repair placed
+proc repair_hold {margin} {
+  global hold_delay_cells hold_repair_options
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
+
+source flow/extract.tcl

@@ -1,13 +1,11 @@
 # Clock tree, constraints against the built tree, timing repair at both corners
 source flow/corners.tcl
 source flow/figures.tcl
-source flow/early_branch.tcl
 read_corners $timing_corners
 read_db $build_dir/2_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal [join $routing_layers -]
 
 # Every input that meets logic gets a buffer of its own, as sign-off asks
@@ -93,21 +91,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Port registers on an earlier branch, where the level asks for one
-if {[info exists early_branch_cells]} {
-  early_branch $early_branch_cells $early_branch_offset $early_branch_levels $early_branch_buffers \
-    $early_branch_spread
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
 report_figures tree $timing_corners
 
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -8,7 +8,6 @@ read_db $build_dir/2_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 set block [ord::get_db_block]
 

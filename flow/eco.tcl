@@ -11,10 +11,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal [join $routing_layers -]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 report_figures before $timing_corners
 
@@ -26,7 +25,7 @@ foreach action $eco_actions {
       repair_timing -setup -setup_margin $setup_margin
     }
     hold {
-      repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+      repair_hold $hold_margin
     }
     default {
       error "unknown ECO action '$action'"
@@ -37,7 +36,7 @@ detailed_placement
 check_placement
 route_changes $before $build_dir/5_eco_drc.rpt
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 recover_leakage $leakage_margin
 

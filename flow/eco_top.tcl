@@ -13,10 +13,9 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 report_clock_times before $timing_corners
 report_figures before $timing_corners
@@ -37,7 +36,7 @@ foreach round {1 2 3} {
   detailed_placement
   check_placement
   route_changes $before $build_dir/5_eco_drc.rpt
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_routed
   read_sdc $::env(SDC)
 }
 report_clock_times balanced $timing_corners
@@ -55,14 +54,14 @@ foreach {port budget} $flat_input_budgets {
   set_input_delay -max [expr {$budget + $flat_input_margin}] {*}[at_mean_arrival clk] [get_ports $port]
 }
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement
 route_changes $before $build_dir/5_eco_drc.rpt
 
 # Leakage recovery keeps the repair's tighter budgets on the inputs that
 # top registers capture
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 foreach {port budget} $flat_input_budgets {
   set_input_delay -max [expr {$budget + $flat_input_margin}] {*}[at_mean_arrival clk] [get_ports $port]

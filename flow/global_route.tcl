@@ -8,7 +8,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal [join $routing_layers -]
 
 global_route -verbose -congestion_report_file $build_dir/4_groute_congestion.rpt
@@ -24,7 +23,7 @@ report_figures routed $timing_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

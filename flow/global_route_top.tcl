@@ -11,7 +11,6 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
 
 global_route -verbose -congestion_report_file $build_dir/4_groute_congestion.rpt

@@ -8,6 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_SDC_DIR ?= constraints
 PYTHON ?= python3
 VIEWER ?= openroad
+# Routed wires are extracted by OpenROAD's extractor (flow/extract.tcl)
+EXTRACTOR ?= openroad -no_init -threads $(or $(TOOL_THREADS),8) -exit
 
 # Stages in order: name, script and the scripts that it sources
 LAYOUT_STAGES := 1_floorplan 1_grid 1_scan 2_stitch 2_place
@@ -41,7 +43,7 @@ define layout_run
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	$$(if $$(wildcard $$(PLATFORM_DIR)/lef),,$$(error PLATFORM_DIR must name the ASAP7 platform))
 	PLATFORM_DIR=$$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=$(LAYOUT_BUILD)/$(1) NETLIST=$(call layout_netlist,$(1)) \
-	  SDC=$(call layout_sdc,$(1)) LAYOUT_OPTIONS=$$(PNR_OPTIONS) $$(PNR) $$(PNR_FLAGS) -exit $(2) \
+	  SDC=$(call layout_sdc,$(1)) LAYOUT_OPTIONS=$$(PNR_OPTIONS) EXTRACTOR="$$(EXTRACTOR)" $$(PNR) $$(PNR_FLAGS) -exit $(2) \
 	  > $(LAYOUT_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
@@ -118,7 +120,6 @@ route_script_4_groute := flow/global_route.tcl
 route_script_5_route := flow/route.tcl
 route_script_6_final := flow/finish.tcl
 route_script_5_eco := flow/eco.tcl
-route_sources_3_cts := flow/early_branch.tcl
 route_sources_5_eco := flow/eco_route.tcl flow/leakage.tcl
 route_previous_3_cts := 2_place
 route_previous_4_groute := 3_cts
@@ -126,7 +127,7 @@ route_previous_5_route := 4_groute
 route_previous_5_eco := 5_route
 route_previous_6_final := 5_eco
 route_output = $(if $(filter 6_final,$(1)),final,$(1))
-route_common := flow/corners.tcl flow/figures.tcl flow/config/common.tcl $(PNR_OPTIONS)
+route_common := flow/corners.tcl flow/extract.tcl flow/extract_spef.tcl flow/figures.tcl flow/config/common.tcl $(PNR_OPTIONS)
 VIEW_CORNERS := ss ff tt
 ROUTE_CELL_FLAVORS := L R SL
 KLAYOUT_PYTHON ?= $(PYTHON)
@@ -200,7 +201,7 @@ top_previous_5_route := 4_groute
 top_previous_5_eco := 5_route
 top_previous_6_final := 5_eco
 top_output = $(if $(filter 6_final,$(1)),final,$(1))
-top_common := flow/corners.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/leakage.tcl flow/config/common.tcl $(PNR_OPTIONS)
+top_common := flow/corners.tcl flow/extract.tcl flow/extract_spef.tcl flow/figures.tcl flow/top_views.tcl flow/eco_route.tcl flow/leakage.tcl flow/config/common.tcl $(PNR_OPTIONS)
 top_views := $(foreach level,$(LAYOUT_PARTITIONS),$(foreach corner,ss ff,$(LAYOUT_BUILD)/$(level)/$(level)_$(corner).lib))
 
 define top_stage_rules

@@ -17,7 +17,7 @@ write_def $build_dir/5_route.def
 
 # Timing on extracted wires. The database is written first, because
 # extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 report_figures extracted $timing_corners
 report_wire_length -summary

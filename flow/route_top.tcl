@@ -19,7 +19,7 @@ write_def $build_dir/5_route.def
 
 # Timing on extracted wires, after the database is written, because
 # extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 report_clock_times extracted $timing_corners
 report_figures extracted $timing_corners

@@ -134,17 +134,7 @@ set report [open $build_dir/scan_chains.txt w]
 dict for {domain flops} $domains {
   set branches {}
   foreach flop $flops {
-    set branch [[[$flop findITerm CLK] getNet] getName]
-    # Registers that the tree stage moves onto an early branch of their own
-    # (flow/early_branch.tcl) make one branch here
-    if {[info exists early_branch_cells]} {
-      foreach pattern $early_branch_cells {
-        if {[string match $pattern [$flop getName]]} {
-          set branch early_branch
-        }
-      }
-    }
-    dict lappend branches $branch $flop
+    dict lappend branches [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set centres {}
   dict for {branch members} $branches {

@@ -136,11 +136,10 @@ set partition_early_limit 4.0
 # common time, and with it the latest flop.
 set balance_fine_cells {BUFx2_ASAP7_75t_SL 10.0 BUFx2_ASAP7_75t_L 17.0}
 
-# ECO on the routed top. The flow's extraction read the main reset's path
-# 13 ps faster, a 450 um path from u_channel3 to the fill monitor about
-# 20 ps faster, and the client inputs' hold 6 ps better than the sign-off's
-# on the same layouts, so the repair keeps setup and hold margins of that
-# size in hand.
+# ECO on the routed top. Flat timing reads the partitions' netlists where
+# the top reads their views, and in release 1.1 its hold at FF came 7 ps
+# under the top's own (+3.4 against +10.7 ps), so the repair keeps these
+# margins in hand. They are not derived again for the flow's new extraction.
 set eco_setup_margin 25.0
 set eco_hold_margin 10.0
 # Inputs captured by top registers, with their budgets in the SDC (ps), and
@@ -149,8 +148,3 @@ set eco_hold_margin 10.0
 # (run record "Flat timing at the frame_sync pin").
 set flat_input_budgets {frame_sync 370}
 set flat_input_margin 20.0
-# Hold repair at the top keeps its padding. Without it, a scan hop from
-# the u_sched branch into the return3 station read 14.6 ps of hold in the
-# flow and -9.6 ps in sign-off at FF, where its capture clock came 28 ps
-# later, and line_data missed hold in flat timing.
-set hold_padding 1
