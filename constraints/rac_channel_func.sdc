@@ -39,22 +39,29 @@ set_output_delay {*}$outside -max $station_budget $station_outputs
 set_output_delay {*}$outside -min 0 $station_outputs
 
 # Client pins. Each passes one port buffer in the top's band above the
-# channel, so they get the top budgets (270 ps in, 305 ps out) and about
-# 20 ps more for that buffer and the few microns of wire down to the edge.
+# channel, so its budget is the top's (270 ps in, 305 ps out) plus 20 ps for
+# that buffer and the few microns of wire down to the edge. The sign-off
+# configuration holds the channel to those sums (290 and 325 ps).
+set top_client_input 270
+set top_client_output 305
+set port_band_delay 20
 set client_inputs [get_ports {client_data client_valid}]
 set client_outputs [get_ports {client_credit client_credit_init}]
-# The client inputs are timed tighter here than the top's 270 ps asks, in
-# both directions. At the top these registers sit behind about 280 ps more
-# clock tree than in the channel alone (SS), and the 5% derates on that
-# trunk and the offset of each channel from the top's mean arrival take up
-# to 36 ps of setup at SS and 31 ps of hold at FF that the channel alone does
-# not see. The top's port buffer (16 ps at SS, 8 ps at FF) takes part of the
-# setup allowance and gives back part of the hold one. The hold cells are
-# two to three times slower at SS than at FF, so every ps of hold margin
-# costs two to three of setup. Windows of -33 to -36 ps gave the top's own
-# timing 3 to 12 ps of hold at FF but left flat timing short of setup at
-# SS, whose reference lies later, so the window stays at -30 ps.
-set_input_delay {*}$outside -max 300 $client_inputs
-set_input_delay {*}$outside -min -30 $client_inputs
-set_output_delay {*}$outside -max 325 $client_outputs
+
+# The client inputs are timed tighter than that, in both directions. At the
+# top these registers sit behind about 280 ps more clock tree than in the
+# channel alone (SS), and the 5% derates on that trunk and the offset of
+# each channel from the top's mean arrival take up to 36 ps of setup at SS
+# and 31 ps of hold at FF that the channel alone does not see. The top's
+# port buffer (16 ps at SS, 8 ps at FF) takes part of the setup allowance
+# and gives back part of the hold one. The hold cells are two to three
+# times slower at SS than at FF, so every ps of hold margin costs two to
+# three of setup. Windows of -33 to -36 ps gave the top's own timing 3 to
+# 12 ps of hold at FF but left flat timing short of setup at SS, whose
+# reference lies later, so the window stays at -30 ps.
+set client_setup_allowance 10
+set client_hold_window -30
+set_input_delay {*}$outside -max [expr {$top_client_input + $port_band_delay + $client_setup_allowance}] $client_inputs
+set_input_delay {*}$outside -min $client_hold_window $client_inputs
+set_output_delay {*}$outside -max [expr {$top_client_output + $port_band_delay}] $client_outputs
 set_output_delay {*}$outside -min 0 $client_outputs

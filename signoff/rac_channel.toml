@@ -23,8 +23,11 @@ name = "shift"
 sdc = ["constraints/rac_channel_shift.sdc"]
 
 # Port budgets. Scan pins are timed at the shift clock only. The client pins
-# carry the top's budgets plus 20 ps down to the channel edge, and every other
-# port meets a top station with 65% of the period.
+# carry the top's budgets (270 ps in, 305 ps out) plus the 20 ps of the top's
+# port buffer and wire down to the channel edge, as the channel's functional
+# constraints derive them; those time the inputs 10 ps tighter and give them
+# a hold window of -30 ps on top. Every other port meets a top station with
+# 65% of the period.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
