@@ -90,6 +90,16 @@ class Results:
         print(f"{'PASS' if passed else 'MISS'} {key}  {text}")
         self.missed |= not passed
 
+    def note(self, key, text):
+        self.file.write(f"note {key}  {text}\n")
+        print(f"NOTE {key}  {text}")
+
+    def aim(self, key, met, text):
+        """An aim of the release, beside the verdict and never part of it."""
+        line = f"{key}  {text} {'MET' if met else 'MISSED'}"
+        self.file.write(f"aim {line}\n")
+        print(f"AIM {line}")
+
     def finish(self):
         self.file.write("end\n")
         self.file.close()

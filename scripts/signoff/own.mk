@@ -31,6 +31,23 @@ OWN_BUDGET_LATE_rac_sched := 20
 OWN_HOLD_LIMIT := 7
 OWN_IR_LIMIT := 2.5
 
+# Aims of release 1.2. They are printed after the verdict and never change it.
+# Hold cells in percent of the level's cell area, counted as hold_buffers.py does.
+# Release 1.1's aim for the channel, kept
+OWN_AIM_HOLD_rac_channel := 3.2
+# Release 1.1's aim for the scheduler, open for its ports into the request unit (review row D7)
+OWN_AIM_HOLD_rac_sched := 3.3
+# The top's share in release 1.0, which was release 1.1's aim for the top too
+OWN_AIM_HOLD_rac_top := 4.44
+# Flat setup at SS (ps) at the client inputs in func mode, release 1.1's aim, missed at +3.9 ps (review row D1)
+OWN_AIM_CLIENT_SETUP := 20
+# Flat hold at FF (ps) at the client inputs in func mode, release 1.1's aim, met at +17.1 ps
+OWN_AIM_CLIENT_HOLD := 10
+# Power in mW (power_mw of the sign-off) of release 1.1 at each level, which release 1.2 must not pass
+OWN_AIM_POWER_rac_channel := 79.95
+OWN_AIM_POWER_rac_sched := 29.45
+OWN_AIM_POWER_rac_top := 373.70
+
 own_comma := ,
 own_space := $(eval) $(eval)
 
@@ -67,7 +84,7 @@ own_paths = $(if $(word 2,$(2)),$(if $(filter rac_top,$(1)),.,$(OWN_INSTANCES_$(
 own_spefs = $(foreach level,$(1),$(foreach path,$(call own_paths,$(level),$(1)),$(path)=$(call own_spef,$(level),$(2))))
 
 .PHONY: own-checks own-checks-fails own-views own-flat-timing own-clock-report own-hold-buffers \
-  own-slvt-share own-ir-split
+  own-slvt-share own-ir-split own-power-aims
 
 # Our own parasitics are made again when a level's database changes
 define own_view
@@ -104,8 +121,8 @@ own-run-$(1): own-views
 	  OWN_SPEFS="$(call own_spefs,$(6),$(5))" OWN_SOURCE="$(call own_text_$(own_source),$(6))" \
 	  OWN_BUDGET=$(7) OWN_BUDGET_TOLERANCE=$(OWN_BUDGET_TOLERANCE) OWN_BUDGET_LATE=$(OWN_BUDGET_LATE_$(3)) OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
 	  OWN_PARTITION_SKEW=$(OWN_PARTITION_SKEW) OWN_HIERARCHY_SKEW=$(OWN_HIERARCHY_SKEW) \
-	  OWN_PORT_SKEW=$(OWN_PORT_SKEW) timeout $(OWN_TIMEOUT) $(PNR) $(PNR_FLAGS) -exit $(2) \
-	  > $(OWN_BUILD)/$(1)/run.log 2>&1 || true
+	  OWN_PORT_SKEW=$(OWN_PORT_SKEW) OWN_AIM_CLIENT_SETUP=$(OWN_AIM_CLIENT_SETUP) OWN_AIM_CLIENT_HOLD=$(OWN_AIM_CLIENT_HOLD) \
+	  timeout $(OWN_TIMEOUT) $(PNR) $(PNR_FLAGS) -exit $(2) > $(OWN_BUILD)/$(1)/run.log 2>&1 || true
 endef
 
 # Flat timing in both modes at both corners
@@ -124,12 +141,13 @@ OWN_LEFS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
   $(foreach level,$(OWN_PARTITIONS),$(BUILD)/$(level)/$(level).lef)
 
-.PHONY: own-run-hold_buffers own-run-slvt_share own-run-ir_split
+.PHONY: own-run-hold_buffers own-run-slvt_share own-run-ir_split own-run-power_aims
 own-run-hold_buffers:
 	@rm -rf $(OWN_BUILD)/hold_buffers && mkdir -p $(OWN_BUILD)/hold_buffers
 	@$(PYTHON) -B scripts/signoff/hold_buffers.py $(foreach level,$(OWN_LEVELS),--level $(level)=$(call own_def,$(level))) \
-	  $(addprefix --lef ,$(OWN_LEFS)) --limit $(OWN_HOLD_LIMIT) --out $(OWN_BUILD)/hold_buffers/result.txt \
-	  > $(OWN_BUILD)/hold_buffers/run.log 2>&1 || true
+	  $(addprefix --lef ,$(OWN_LEFS)) --limit $(OWN_HOLD_LIMIT) \
+	  $(foreach level,$(OWN_LEVELS),--aim $(level)=$(OWN_AIM_HOLD_$(level))) \
+	  --out $(OWN_BUILD)/hold_buffers/result.txt > $(OWN_BUILD)/hold_buffers/run.log 2>&1 || true
 
 # Hold cells of each level by the class of path that holds them, a report
 # for the hold closure record
@@ -160,12 +178,30 @@ own-run-ir_split:
 	  --limits signoff --limit $(OWN_IR_LIMIT) --out $(OWN_BUILD)/ir_split/result.txt \
 	  > $(OWN_BUILD)/ir_split/run.log 2>&1 || true
 
+# Power of each level from its last sign-off report
+own_power_levels = $(foreach level,$(OWN_LEVELS),--level $(level)=$(OWN_AIM_POWER_$(level))=$(1)/$(level)$(2))
+
+own-run-power_aims:
+	@rm -rf $(OWN_BUILD)/power_aims && mkdir -p $(OWN_BUILD)/power_aims
+	@$(PYTHON) -B scripts/signoff/power_aims.py $(call own_power_levels,$(BUILD)/signoff,/report.json) \
+	  --out $(OWN_BUILD)/power_aims/result.txt > $(OWN_BUILD)/power_aims/run.log 2>&1 || true
+
 # Verdicts. Rows of other checks in the pending list are left alone, and a
 # target for one script judges only the rows of its own keys.
 own_results = $(foreach run,$(1),$(subst /,_,$(run))=$(OWN_BUILD)/$(run)/result.txt)
 OWN_KEY_PREFIXES := flat_timing_ clock_ hold_buffers_ slvt_share_ ir_split_
+
+# The aims that each run must give, by the run's name in the verdict
+OWN_AIMS_flat_timing_func_ss := flat_timing_client_setup_func_ss
+OWN_AIMS_flat_timing_func_ff := flat_timing_client_hold_func_ff
+OWN_AIMS_hold_buffers := $(addprefix hold_buffers_share_,$(OWN_LEVELS))
+OWN_AIMS_power_aims := $(addprefix power_,$(OWN_LEVELS))
+own_aims = $(foreach run,$(subst /,_,$(1)),$(foreach key,$(OWN_AIMS_$(run)),--aim $(run)=$(key)))
+
+# Verdict of runs, options, and runs of aims only
 own_verdict = $(PYTHON) -B scripts/signoff/own_verdict.py --pending $(OWN_PENDING) \
-  $(addprefix --prefix ,$(OWN_KEY_PREFIXES)) $(2) $(call own_results,$(1))
+  $(addprefix --prefix ,$(OWN_KEY_PREFIXES)) $(2) $(call own_aims,$(1) $(3)) \
+  $(addprefix --aim-run ,$(call own_results,$(3))) $(call own_results,$(1))
 
 own-flat-timing: $(addprefix own-run-,$(own_runs_flat_timing))
 	@$(call own_verdict,$(own_runs_flat_timing),--only)
@@ -182,20 +218,24 @@ own-slvt-share: own-run-slvt_share
 own-ir-split: own-run-ir_split
 	@$(call own_verdict,ir_split,--only)
 
-own_runs_all = $(own_runs_flat_timing) $(own_runs_clock_report) hold_buffers slvt_share ir_split
+own-power-aims: own-run-power_aims
+	@$(call own_verdict,,--only,power_aims)
 
-own-checks: $(addprefix own-run-,$(own_runs_all))
-	@$(call own_verdict,$(own_runs_all))
+own_runs_all = $(own_runs_flat_timing) $(own_runs_clock_report) hold_buffers slvt_share ir_split
+own_aim_runs := power_aims
+
+own-checks: $(addprefix own-run-,$(own_runs_all) $(own_aim_runs))
+	@$(call own_verdict,$(own_runs_all),,$(own_aim_runs))
 
 # Bad inputs. Each must make its check miss the item named, with a figure.
 OWN_BAD := $(OWN_BUILD)/bad
 OWN_BAD_SPEF_SCALE := 200
 
 .PHONY: own-fails-flat-timing own-fails-clock-report own-fails-hold-buffers own-fails-slvt-share \
-  own-fails-ir-split
+  own-fails-ir-split own-fails-power-aims own-fails-aims
 
 own-checks-fails: own-fails-flat-timing own-fails-clock-report own-fails-hold-buffers own-fails-slvt-share \
-  own-fails-ir-split
+  own-fails-ir-split own-fails-power-aims own-fails-aims
 
 # Check the result of a bad run: folder, key, pattern that the miss must match
 define own_expect_miss
@@ -217,6 +257,7 @@ own-fails-flat-timing: own-views
 	@PLATFORM_DIR=$(PLATFORM_DIR) OWN_TOP=rac_top OWN_MODE=shift OWN_CORNER=ss OWN_OUT=$(OWN_BAD)/flat_timing \
 	  OWN_SDC=constraints/rac_top_shift.sdc OWN_NETLISTS="$(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))" \
 	  OWN_SPEFS="$(own_bad_spefs)" OWN_SOURCE="u_channel2 capacitance x $(OWN_BAD_SPEF_SCALE)" \
+	  OWN_AIM_CLIENT_SETUP=$(OWN_AIM_CLIENT_SETUP) OWN_AIM_CLIENT_HOLD=$(OWN_AIM_CLIENT_HOLD) \
 	  timeout $(OWN_TIMEOUT) $(PNR) $(PNR_FLAGS) -exit scripts/signoff/flat_timing.tcl \
 	  > $(OWN_BAD)/flat_timing/run.log 2>&1 && { echo "flat timing passed the bad parasitics"; exit 1; } || true
 	$(call own_expect_miss,$(OWN_BAD)/flat_timing,flat_timing_setup_shift_ss,-[0-9.]* ps at u_channel2/)
@@ -238,17 +279,26 @@ own-fails-clock-report: own-views
 	$(call own_expect_miss,$(OWN_BAD)/clock,clock_budget_rac_sched_flops,mean [0-9.]* ps against 150 )
 	@echo "the clock report rejects the scheduler against a budget of 150 ps"
 
-# Every eighth cell of the channel renamed as a hold buffer
+# Every eighth cell of the channel renamed as a hold buffer, beside a
+# scheduler DEF that is missing. Both hold-cell aims must be missed.
+own_bad_hold = $(OWN_BAD)/hold_buffers/result.txt
+
 own-fails-hold-buffers:
 	@rm -rf $(OWN_BAD)/hold_buffers && mkdir -p $(OWN_BAD)/hold_buffers
 	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && $$1 == "-" && ++count % 8 == 0 { $$2 = "hold" count } { print }' \
 	  $(call own_def,rac_channel) > $(OWN_BAD)/hold_buffers/rac_channel.def
 	@$(PYTHON) -B scripts/signoff/hold_buffers.py --level rac_channel=$(OWN_BAD)/hold_buffers/rac_channel.def \
-	  $(addprefix --lef ,$(OWN_LEFS)) --limit $(OWN_HOLD_LIMIT) --out $(OWN_BAD)/hold_buffers/result.txt \
+	  --level rac_sched=$(OWN_BAD)/hold_buffers/missing.def $(addprefix --lef ,$(OWN_LEFS)) --limit $(OWN_HOLD_LIMIT) \
+	  --aim rac_channel=$(OWN_AIM_HOLD_rac_channel) --aim rac_sched=$(OWN_AIM_HOLD_rac_sched) --out $(own_bad_hold) \
 	  > $(OWN_BAD)/hold_buffers/run.log 2>&1 && { echo "the hold buffer check passed the renamed cells"; exit 1; } || true
 	$(call own_expect_miss,$(OWN_BAD)/hold_buffers,hold_buffers_rac_channel,[0-9.]*% (under $(OWN_HOLD_LIMIT)))
-	@echo "the hold buffer check rejects the renamed cells"
+	@grep -h "^AIM" $(OWN_BAD)/hold_buffers/run.log
+	@grep -q "^aim hold_buffers_share_rac_channel  [0-9.]*% (at most $(OWN_AIM_HOLD_rac_channel)) MISSED$$" $(own_bad_hold) \
+	  || { echo "the hold-cell aim of the channel was not missed"; exit 1; }
+	@grep -q "^aim hold_buffers_share_rac_sched  not measured: .* MISSED$$" $(own_bad_hold) \
+	  || { echo "the hold-cell aim of the scheduler was not missed as unmeasured"; exit 1; }
+	@echo "the hold buffer check rejects the renamed cells and misses both aims"
 
 # Every second RVT cell of the channel swapped for its SLVT twin
 own-fails-slvt-share:
@@ -283,3 +333,56 @@ own-fails-ir-split:
 	  || { echo "the IR split did not pass VSS at 2.1%"; exit 1; }
 	@grep -h "^PASS" $(OWN_BAD)/ir_split/run.log
 	@echo "the IR split rejects 2.6% on VDD and passes 2.1% on VSS"
+
+# Reports with the channel 0.0049 mW over its aim, which rounds to the aim
+# and must meet it, the scheduler 0.01 mW over and the top without power_mw.
+# A run without the channel's report must fail too.
+own_power_report = printf '{"figures": {%s}}\n' '$(2)' > $(OWN_BAD)/power_aims/$(1).json
+own_bad_power = $(OWN_BAD)/power_aims/result.txt
+
+own-fails-power-aims:
+	@rm -rf $(OWN_BAD)/power_aims && mkdir -p $(OWN_BAD)/power_aims/missing
+	@$(call own_power_report,rac_channel,"power_mw": $(OWN_AIM_POWER_rac_channel)49)
+	@$(call own_power_report,rac_sched,"power_mw": $(shell awk "BEGIN { printf \"%.2f\", $(OWN_AIM_POWER_rac_sched) + 0.01 }"))
+	@$(call own_power_report,rac_top,"ir_drop_pct": 1.08)
+	@$(PYTHON) -B scripts/signoff/power_aims.py $(call own_power_levels,$(OWN_BAD)/power_aims,.json) \
+	  --out $(own_bad_power) > $(OWN_BAD)/power_aims/run.log 2>&1 \
+	  && { echo "the power aims passed a report without power_mw"; exit 1; } || true
+	@cat $(OWN_BAD)/power_aims/run.log
+	@grep -q "^end$$" $(own_bad_power) \
+	  && grep -q "^aim power_rac_channel  $(OWN_AIM_POWER_rac_channel) mW (at most $(OWN_AIM_POWER_rac_channel)) MET$$" $(own_bad_power) \
+	  && grep -q "^aim power_rac_sched  [0-9.]* mW (at most $(OWN_AIM_POWER_rac_sched)) MISSED$$" $(own_bad_power) \
+	  && grep -q "^aim power_rac_top  not measured: .* gives no power_mw MISSED$$" $(own_bad_power) \
+	  || { echo "the power aims did not meet the channel and miss the scheduler and the top"; exit 1; }
+	@rm -f $(OWN_BAD)/power_aims/rac_channel.json
+	@$(PYTHON) -B scripts/signoff/power_aims.py --level rac_channel=$(OWN_AIM_POWER_rac_channel)=$(OWN_BAD)/power_aims/rac_channel.json \
+	  --out $(OWN_BAD)/power_aims/missing/result.txt > $(OWN_BAD)/power_aims/missing/run.log 2>&1 \
+	  && { echo "the power aims passed a missing report"; exit 1; } || true
+	@grep -h "^AIM" $(OWN_BAD)/power_aims/missing/run.log
+	@grep -q "^aim power_rac_channel  not measured: .* is missing.* MISSED$$" $(OWN_BAD)/power_aims/missing/result.txt \
+	  || { echo "the power aims did not miss the channel without its report"; exit 1; }
+	@echo "the power aims miss a higher power, a missing power_mw and a missing report"
+
+# A verdict on a run that passes, with one aim met, one missed and one that
+# does not parse, an aim that no line gives, and a run of aims only that did
+# not finish. Only the first aim may be met, and the verdict must still pass.
+own_bad_aims = $(OWN_BAD)/aims
+
+own-fails-aims:
+	@rm -rf $(own_bad_aims) && mkdir -p $(own_bad_aims)/hold $(own_bad_aims)/power
+	@printf '%s\n' "pass hold_buffers_rac_channel  1.00% (under 7)" \
+	  "aim hold_buffers_share_rac_channel  1.00% (at most 3.2) MET" \
+	  "aim hold_buffers_share_rac_sched  4.00% (at most 3.3) MISSED" \
+	  "aim hold_buffers_share_rac_top  4.00% (at most 4.44)" end > $(own_bad_aims)/hold/result.txt
+	@printf '%s\n' "aim power_rac_channel  79.00 mW (at most 79.95) MET" > $(own_bad_aims)/power/result.txt
+	@$(PYTHON) -B scripts/signoff/own_verdict.py --pending $(OWN_PENDING) --prefix hold_buffers_ --only \
+	  $(foreach key,$(OWN_AIMS_hold_buffers) flat_timing_client_setup_func_ss,--aim hold=$(key)) \
+	  --aim power=power_rac_channel --aim-run power=$(own_bad_aims)/power/result.txt \
+	  hold=$(own_bad_aims)/hold/result.txt > $(own_bad_aims)/verdict.txt 2>&1 \
+	  || { cat $(own_bad_aims)/verdict.txt; echo "the verdict failed a run that passes"; exit 1; }
+	@grep -h "^AIM" $(own_bad_aims)/verdict.txt
+	@grep -q "^OWN CHECKS PASS$$" $(own_bad_aims)/verdict.txt || { echo "the aims changed the verdict"; exit 1; }
+	@grep -q "^AIMS: 1 met, 4 missed$$" $(own_bad_aims)/verdict.txt \
+	  && test $$(grep -c "^AIM .* not measured: .* MISSED$$" $(own_bad_aims)/verdict.txt) = 3 \
+	  || { echo "the verdict did not miss the aims that are missed or not measured"; exit 1; }
+	@echo "the verdict misses four aims of five and still passes"
