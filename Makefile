@@ -49,6 +49,7 @@ include tools/handoff.mk
 -include scripts/checks.mk
 -include scripts/signoff/own.mk
 -include scripts/handoff/handoff.mk
+-include scripts/compare/compare.mk
 
 # The netlist that the equivalence check takes, unless the layout names a later one
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/synth/$(level)/synth.v))
