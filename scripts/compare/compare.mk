@@ -6,8 +6,8 @@ COMPARE_MODES := func shift
 COMPARE_CORNERS := ss ff
 COMPARE_THREADS := 4
 COMPARE_TIMEOUT := 1800
-# Largest slack difference at an endpoint, in ps, that the flow may show
-# against the sign-off (the band of "Flow timing against sign-off")
+# Most slack at an endpoint, in ps, that the flow may read over the
+# sign-off's reading. Less slack costs repair and is reported as a band.
 COMPARE_LIMIT := 1.0
 # Where the sign-off's runs are, with the database and SPEF that each timed
 COMPARE_SIGNOFF ?= $(BUILD)/signoff
@@ -50,3 +50,18 @@ $(foreach level,$(COMPARE_LEVELS),$(foreach mode,$(COMPARE_MODES),$(foreach corn
 flow-compare: $(compare_tables)
 	@$(PYTHON) -B scripts/compare/report.py --limit $(COMPARE_LIMIT) --out $(COMPARE_BUILD)/summary.txt \
 	  $(foreach table,$(compare_tables),$(dir $(table)))
+
+# One table with the flow's slacks raised by 5 ps must fail
+.PHONY: flow-compare-fails
+flow-compare-fails: $(COMPARE_BUILD)/rac_sched/func_ff/flow.tsv
+	@rm -rf $(COMPARE_BUILD)/bad && mkdir -p $(COMPARE_BUILD)/bad/rac_sched/func_ff
+	@cp $(COMPARE_BUILD)/rac_sched/func_ff/signoff.tsv $(COMPARE_BUILD)/bad/rac_sched/func_ff/
+	@awk 'BEGIN { FS = OFS = "\t" } { $$6 = $$6 + 5 } { print }' $(COMPARE_BUILD)/rac_sched/func_ff/flow.tsv \
+	  > $(COMPARE_BUILD)/bad/rac_sched/func_ff/flow.tsv
+	@$(PYTHON) -B scripts/compare/report.py --limit $(COMPARE_LIMIT) --out $(COMPARE_BUILD)/bad/summary.txt \
+	  $(COMPARE_BUILD)/bad/rac_sched/func_ff > $(COMPARE_BUILD)/bad/run.log 2>&1 \
+	  && { echo "the comparison passed slacks raised by 5 ps"; exit 1; } || true
+	@grep -q "^FLOW AGAINST SIGN-OFF: [0-9]* problems" $(COMPARE_BUILD)/bad/run.log \
+	  || { cat $(COMPARE_BUILD)/bad/run.log; exit 1; }
+	@tail -1 $(COMPARE_BUILD)/bad/run.log
+	@echo "the comparison rejects the flow's slacks raised by 5 ps"

@@ -26,7 +26,8 @@ def read_table(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--limit", type=float, required=True, help="largest slack difference, ps")
+    parser.add_argument("--limit", type=float, required=True,
+                        help="most slack, ps, that the flow may read over the sign-off at an endpoint")
     parser.add_argument("--out", required=True)
     parser.add_argument("runs", nargs="+", help="folders LEVEL/MODE_CORNER with signoff.tsv and flow.tsv")
     args = parser.parse_args()
@@ -47,6 +48,7 @@ def main():
             continue
 
         worst = {key: (0.0, "") for key in ("slack", "data", "launch", "capture")}
+        bands = {}
         for ours, theirs in zip(flow, signoff):
             if ours["endpoint"] != theirs["endpoint"] or ours["check"] != theirs["check"]:
                 problems.append(f"{run}: {ours['endpoint']} against {theirs['endpoint']}")
@@ -55,14 +57,24 @@ def main():
                 difference = ours[key] - theirs[key]
                 if abs(difference) > abs(worst[key][0]):
                     worst[key] = (difference, f"{theirs['check']} {theirs['endpoint']}")
-            if abs(ours["slack"] - theirs["slack"]) > args.limit:
+            # The flow may read less slack than the sign-off, which costs repair,
+            # but not more, which would hide a miss
+            difference = ours["slack"] - theirs["slack"]
+            if difference > args.limit:
                 problems.append(f"{run}: {theirs['check']} slack at {theirs['endpoint']} is {ours['slack']:.2f} ps "
                                 f"in the flow and {theirs['slack']:.2f} ps in the sign-off's reading")
+            ports = "/" not in theirs["endpoint"] or theirs["class"].startswith("port>")
+            band = (theirs["check"], "ports" if ports else "registers")
+            low, high, count, close = bands.get(band, (difference, difference, 0, 0))
+            bands[band] = (min(low, difference), max(high, difference), count + 1, close + (abs(difference) <= args.limit))
             lines.append(f"{run:22} {theirs['kind']:5} {theirs['check']:5} {theirs['slack']:9.2f} {ours['slack']:9.2f} "
                          f"{ours['slack'] - theirs['slack']:7.2f} {ours['capture'] - theirs['capture']:7.2f} "
                          f"{ours['launch'] - theirs['launch']:7.2f} {theirs['endpoint']}")
         summary = ", ".join(f"{key} {value:+.2f} ps" for key, (value, _) in worst.items())
         lines.append(f"{run:22} largest flow - sign-off: {summary} ({len(flow)} endpoints)")
+        for (check, kind), (low, high, count, close) in sorted(bands.items()):
+            lines.append(f"{run:22} band {check} {kind}: {low:+.2f} to {high:+.2f} ps, {close} of {count} within "
+                         f"{args.limit:g} ps")
 
     header = (f"{'run':22} {'kind':5} {'check':5} {'signoff':>9} {'flow':>9} {'slack':>7} {'capture':>7} "
               f"{'launch':>7} endpoint (differences are flow - sign-off, ps)")
@@ -71,14 +83,16 @@ def main():
         for problem in problems:
             out.write(f"problem: {problem}\n")
     for line in lines:
-        if "largest" in line:
+        if " band " in line:
             print(line)
     for problem in problems[:20]:
         print(f"problem: {problem}")
     if problems:
-        print(f"FLOW AGAINST SIGN-OFF: {len(problems)} problems (limit {args.limit:g} ps), see {args.out}")
+        print(f"FLOW AGAINST SIGN-OFF: {len(problems)} problems (the flow may read at most {args.limit:g} ps "
+              f"more slack), see {args.out}")
         return 1
-    print(f"FLOW AGAINST SIGN-OFF: within {args.limit:g} ps at every endpoint, see {args.out}")
+    print(f"FLOW AGAINST SIGN-OFF: the flow reads at most {args.limit:g} ps more slack at every endpoint, "
+          f"see {args.out}")
     return 0
 
 
