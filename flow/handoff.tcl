@@ -12,11 +12,11 @@ set ::no_port_drivers 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 read_sdc $::env(SDC)
 
-# The model takes the layout tool's own extraction, while the hand-off's
-# netlist and SPEF are the sign-off's
+# The model takes the flow's extraction, while the hand-off's netlist and
+# SPEF are the sign-off's
 write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
 if {$corner eq $abstract_corner} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef

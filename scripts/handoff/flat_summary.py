@@ -40,6 +40,7 @@ def main():
 
     table = [f"{'mode':6} {'corner':6} {'setup ps':>9} {'failing':>8} {'hold ps':>9} {'failing':>8}  parasitics"]
     details = []
+    aims = []
     unread = []
     for entry in arguments.run:
         name, folder = entry.split("=", 1)
@@ -54,6 +55,11 @@ def main():
         for line in lines:
             if line.startswith("note "):
                 notes.append(line[5:])
+                continue
+            if line.startswith("aim "):
+                if not re.match(r"^aim \S+  .* (MET|MISSED)$", line):
+                    unread.append(f"{name}: unparsed aim line '{line}'")
+                aims.append(line)
                 continue
             match = re.match(r"^(pass|miss) flat_timing_(setup|hold)_\S+  (.*)$", line)
             if not match:
@@ -90,7 +96,10 @@ def main():
                         details.append(f"  {side:5} {slack:9.2f} ps  {endpoint}  (group {group})")
                 details.append(f"  paths: {paths}")
 
-    lines = [f"flat timing of {arguments.source}" if arguments.source else "flat timing", ""] + table + details
+    lines = [f"flat timing of {arguments.source}" if arguments.source else "flat timing", ""] + table
+    if aims:
+        lines += [""] + aims
+    lines += details
     if unread:
         lines += [""] + [f"not read: {text}" for text in unread]
     with open(arguments.out, "w") as stream:

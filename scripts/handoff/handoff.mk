@@ -17,8 +17,9 @@ KLAYOUT_PYTHON ?= $(PYTHON)
 # flow/config/common.tcl
 HANDOFF_ABSTRACT_CORNER := ss
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-# Every SDC sources this file
+# Every SDC of the project sources this file, and no hand-off view may
 HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+handoff_sdc_hidden = $(patsubst %/,%,$(dir $(HANDOFF_SDC_HELPER)))
 # Where `make signoff` leaves each level's run, with the netlist and SPEF
 # that it timed and the sum of each input in report.json
 HANDOFF_SIGNOFF := $(BUILD)/signoff
@@ -28,7 +29,7 @@ HANDOFF_UNANNOTATED := scripts/handoff/unannotated.txt
 # project's constraints, in ps
 HANDOFF_SDC_TOLERANCE := 0.5
 
-.PHONY: handoff handoff-sdc flat-timing handoff-fails $(addprefix handoff-signoff-,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-sdc flat-timing flat-compare flat-compare-fails handoff-fails $(addprefix handoff-signoff-,$(HANDOFF_LEVELS))
 
 # The commit of the work tree, and the record of a step's views: the commit
 # at which they were made and the source that they were made from, with its
@@ -45,14 +46,11 @@ handoff_lef = $(1).lef
 handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
 handoff_netlist = $(1).v
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 handoff_resolved_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
-handoff_files = $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlist) $(handoff_spefs) $(handoff_sdcs) \
-  $(handoff_resolved_sdcs)
+handoff_files = $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlist) $(handoff_spefs) $(handoff_resolved_sdcs)
 
 # Generators for the manifest, by kind of view; CORNER stands for the view's corner
 handoff_text_gds := scripts/gds_merge.py in KLayout, from final.def with the cells' GDS (make route); copied
-handoff_text_sdc := the level's constraints of the mode; copied. It sources $(HANDOFF_SDC_HELPER)
 handoff_text_resolved_sdc := scripts/handoff/resolve_sdc.tcl in OpenSTA, session at CORNER on the hand-off netlist and \
   SPEF of that corner, at the top with the partitions' Liberty of that corner: the level's constraints of the mode, \
   with each port delay counted from the clock arrival at CORNER at the register that at_mean_arrival names, and no source line
@@ -60,7 +58,7 @@ handoff_text_copied_lef := flow/views.tcl in the layout tool, view session at SS
 handoff_text_copied_lib := flow/views.tcl in the layout tool, view session at CORNER with that corner alone (make route): write_timing_model; copied
 handoff_text_lef := flow/handoff.tcl in the layout tool, session at SS: write_abstract_lef
 handoff_text_lib := flow/handoff.tcl in the layout tool, session at CORNER with that corner alone, the partitions' views \
-  of that corner, the layout tool's own extraction and no driving cell on the clock ports: write_timing_model
+  of that corner, the flow's extraction (flow/extract.tcl) and no driving cell on the clock ports: write_timing_model
 handoff_text_netlist := the sign-off command (signoff run signoff/LEVEL.toml, make signoff): the netlist that it \
   exported from final.def and timed, power pins left out; copied
 handoff_text_spef := the sign-off command (signoff run signoff/LEVEL.toml, make signoff): its own extraction at CORNER \
@@ -68,9 +66,9 @@ handoff_text_spef := the sign-off command (signoff run signoff/LEVEL.toml, make 
 handoff_spef_note := LEVEL.v, LEVEL_ss.spef and LEVEL_ff.spef are the sign-off's extraction and the netlist that it timed, \
   from the DEF above. The platform has one set of extraction rules, rcx_patterns.rules with one model, \
   which serves both corners, so the SS and FF files can have the same content
-handoff_sdc_note := LEVEL_MODE.sdc are the project's own constraints and need $(HANDOFF_SDC_HELPER). \
-  LEVEL_MODE_CORNER.sdc need nothing else: read the file of one corner with the level's netlist and the SPEF of \
-  that corner, at the top with the partitions' Liberty of that corner, and its port delays hold for this layout alone
+handoff_sdc_note := LEVEL_MODE_CORNER.sdc are the level's constraints of the mode and need no other file. Read the file \
+  of one corner with the level's netlist and the SPEF of that corner, at the top with the partitions' Liberty of that \
+  corner, and its port delays hold for this layout alone
 handoff_tag_ss := SS
 handoff_tag_ff := FF
 
@@ -99,7 +97,7 @@ endef
 # common ones. One session for each corner, as the partitions' views are
 # written, since a view written with several corners loaded takes the slow
 # clock-to-output at every corner. A missing view runs its session again.
-handoff_session_inputs = flow/handoff.tcl flow/corners.tcl flow/config/common.tcl flow/config/$(1).tcl \
+handoff_session_inputs = flow/handoff.tcl flow/corners.tcl flow/extract.tcl flow/extract_spef.tcl flow/config/common.tcl flow/config/$(1).tcl \
   constraints/$(1)_func.sdc $(HANDOFF_SDC_HELPER) $(BUILD)/$(1)/final.odb
 
 define handoff_session_rules
@@ -112,7 +110,7 @@ $(addprefix $(HANDOFF_BUILD)/$(1)/,$(3)) &: $(HANDOFF_BUILD)/$(1)/stamps/views_$
 	@cd $(HANDOFF_BUILD)/$(1) && rm -f $(3)
 	@before=$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb)); \
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) \
-	  SDC=constraints/$(1)_func.sdc timeout $(HANDOFF_TIMEOUT) $$(call handoff_layout,flow/handoff.tcl) \
+	  SDC=constraints/$(1)_func.sdc EXTRACTOR="$(EXTRACTOR)" timeout $(HANDOFF_TIMEOUT) $$(call handoff_layout,flow/handoff.tcl) \
 	  > $(HANDOFF_BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(HANDOFF_BUILD)/$(1)/views_$(2).log; exit 1; }; \
 	[ "$$$$($$(call handoff_sum,$(BUILD)/$(1)/final.odb))" = "$$$$before" ] \
 	  || { echo "$(BUILD)/$(1)/final.odb changed during the session of $(1) at $(2)"; exit 1; }; \
@@ -123,10 +121,6 @@ endef
 
 # GDS: the level's final.gds, copied
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rules,$(level),$(level).gds,$(BUILD)/$(level)/final.gds,gds)))
-
-# SDC: the project's constraints of each mode, copied
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-  $(eval $(call handoff_copy_rules,$(level),$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc,sdc))))
 
 # LEF and Liberty of a partition: the views of its layout run, copied
 $(foreach level,$(HANDOFF_PARTITIONS), \
@@ -262,7 +256,7 @@ endef
 define handoff_readback_sdc
 	@mkdir -p $(dir $(6)) && rm -f $(6)
 	@$(call handoff_sdc_env,$(1),$(2),$(3)) READBACK_SDC=$(4) READBACK_SLACKS=$(5) \
-	  READBACK_HIDDEN=$(patsubst %/,%,$(dir $(HANDOFF_SDC_HELPER))) READBACK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	  READBACK_HIDDEN=$(handoff_sdc_hidden) READBACK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
 	  READBACK_OUT=$(6) timeout $(HANDOFF_TIMEOUT) $(call readback_sta,scripts/handoff/readback_sdc.tcl) \
 	  > $(basename $(6)).log 2>&1 || true
 	@grep -h -e "^PASS" -e "^FAIL" $(basename $(6)).log || true
@@ -311,29 +305,37 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_stitch_rules,$(corner))))
 flat_runs := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 flat_source := the hand-off views in $(HANDOFF_BUILD), read in OpenSTA
 
-flat_sdc = $(HANDOFF_BUILD)/rac_top/rac_top_$(1).sdc
-flat_inputs = $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_sdc,$(1)) scripts/signoff/flat_timing.tcl \
-  scripts/signoff/flat_design.tcl flow/config/common.tcl $(HANDOFF_SDC_HELPER)
+# The resolved SDC of the mode and corner, which must source nothing. The
+# aims of the client inputs are the own checks' (scripts/signoff/own.mk).
+flat_sdc = $(HANDOFF_BUILD)/rac_top/rac_top_$(1)_$(2).sdc
+flat_inputs = $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_sdc,$(1),$(2)) scripts/signoff/flat_timing.tcl \
+  scripts/signoff/flat_design.tcl flow/config/common.tcl
+flat_settings = $(READBACK_VERSIONS) $(1) $(2) $(call flat_spefs,$(2)) $(handoff_sdc_hidden) \
+  $(OWN_AIM_CLIENT_SETUP) $(OWN_AIM_CLIENT_HOLD)
 
-# One run: mode, corner, netlists, SPEF list, folder, text
+# One run: mode, corner, netlists, SPEF list, folder, text, and an SDC in
+# place of the resolved one
 define flat_run
+	$(if $(OWN_AIM_CLIENT_SETUP),,$(error OWN_AIM_CLIENT_SETUP is not set: include scripts/signoff/own.mk first))
+	$(if $(OWN_AIM_CLIENT_HOLD),,$(error OWN_AIM_CLIENT_HOLD is not set: include scripts/signoff/own.mk first))
 	@rm -rf $(5) && mkdir -p $(5)
 	@PLATFORM_DIR=$(PLATFORM_DIR) OWN_TOP=rac_top OWN_MODE=$(1) OWN_CORNER=$(2) OWN_OUT=$(5) \
-	  OWN_SDC=$(call flat_sdc,$(1)) OWN_NETLISTS="$(3)" OWN_SPEFS="$(4)" OWN_SOURCE="$(6)" \
+	  OWN_SDC=$(or $(7),$(call flat_sdc,$(1),$(2))) FLAT_SDC_HIDDEN=$(handoff_sdc_hidden) \
+	  OWN_NETLISTS="$(3)" OWN_SPEFS="$(4)" OWN_SOURCE="$(6)" \
+	  OWN_AIM_CLIENT_SETUP=$(OWN_AIM_CLIENT_SETUP) OWN_AIM_CLIENT_HOLD=$(OWN_AIM_CLIENT_HOLD) \
 	  timeout $(HANDOFF_TIMEOUT) $(call readback_sta,scripts/signoff/flat_timing.tcl) > $(5)/run.log 2>&1 || true
 endef
 
 define flat_run_rules
 $(FLAT_BUILD)/stamps/$(1)_$(2).sha256: $(flat_netlists) $(call flat_spef_files,$(2)) $(call flat_stitched,$(2)) \
-  $(call flat_sdc,$(1)) FORCE
-	$$(call content_stamp,$(call flat_inputs,$(1),$(2)) $(call flat_stitched,$(2)),$$(READBACK_VERSIONS) $(1) $(2) \
-	  $(call flat_spefs,$(2)))
+  $(call flat_sdc,$(1),$(2)) FORCE
+	$$(call content_stamp,$(call flat_inputs,$(1),$(2)) $(call flat_stitched,$(2)),$$(call flat_settings,$(1),$(2)))
 
 $(FLAT_BUILD)/$(1)_$(2)/result.txt: $(FLAT_BUILD)/stamps/$(1)_$(2).sha256
 	@echo "flat timing $(1) $(2)"
 	$$(call flat_run,$(1),$(2),$(flat_netlists),$(call flat_spefs,$(2)),$$(@D),$$(flat_source))
 	@test "$$$$(tail -n 1 $$@ 2>/dev/null)" = end || { tail -5 $$(@D)/run.log; echo "flat timing $(1) $(2) stopped"; exit 1; }
-	@grep -h -e "^PASS" -e "^MISS" $$(@D)/run.log
+	@grep -h -e "^PASS" -e "^MISS" -e "^AIM" $$(@D)/run.log
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_run_rules,$(mode),$(corner)))))
@@ -361,6 +363,44 @@ flat-timing: $(foreach run,$(flat_runs),$(FLAT_BUILD)/$(run)/result.txt $(call f
 	@! grep -h "^fail" $(foreach run,$(flat_runs),$(call flat_annotation,$(run))) \
 	  || { echo "drivers without parasitics differ from $(HANDOFF_UNANNOTATED)"; exit 1; }
 
+# The hand-off's flat timing against the own flat timing (make
+# own-flat-timing), which must have read the same netlists and SPEF: the 20
+# worst setup and hold endpoints of either run, each within 1 ps
+FLAT_COMPARE_COUNT := 20
+FLAT_COMPARE_TOLERANCE := 1
+flat_own_run = $(OWN_BUILD)/flat_timing/$(1)
+flat_compare_same = $(foreach level,$(HANDOFF_LEVELS),--same $(HANDOFF_BUILD)/$(level)/$(level).v=$(call own_netlist,$(level)) \
+  $(foreach corner,$(HANDOFF_CORNERS),--same $(HANDOFF_BUILD)/$(level)/$(level)_$(corner).spef=$(call own_spef,$(level),$(corner))))
+flat_compare = $(PYTHON) -B scripts/handoff/flat_compare.py $(flat_compare_same) --count $(FLAT_COMPARE_COUNT) \
+  --tolerance $(FLAT_COMPARE_TOLERANCE) $(foreach run,$(flat_runs),--run $(run)=$(FLAT_BUILD)/$(run)=$(1)/$(run))
+
+flat-compare: $(foreach run,$(flat_runs),$(FLAT_BUILD)/$(run)/result.txt)
+	$(if $(OWN_BUILD),,$(error OWN_BUILD is not set: include scripts/signoff/own.mk first))
+	@$(call flat_compare,$(OWN_BUILD)/flat_timing) --out $(FLAT_BUILD)/compare.txt
+
+# The own runs with the worst hold slack of func at FF moved by 2 ps, which
+# the comparison must reject at that endpoint
+FLAT_COMPARE_BAD := $(BUILD)/flat-compare-fails
+flat_compare_shift = awk -v endpoint=$(2) '/^min_delay\/hold group clk$$/ { inside = 1 } \
+  inside && !done && $$NF == "(MET)" { $$(NF - 1) = sprintf("%.2f", $$(NF - 1) + 2); print $$1 > endpoint; done = 1 } \
+  { print }' $(1)
+
+flat-compare-fails: $(foreach run,$(flat_runs),$(FLAT_BUILD)/$(run)/result.txt)
+	@rm -rf $(FLAT_COMPARE_BAD) && mkdir -p $(FLAT_COMPARE_BAD)
+	@cp -r $(foreach run,$(flat_runs),$(call flat_own_run,$(run))) $(FLAT_COMPARE_BAD)
+	@for file in paths.txt endpoints.txt; do \
+	  $(call flat_compare_shift,$(call flat_own_run,func_ff)/$$file,$(FLAT_COMPARE_BAD)/endpoint_$$file) \
+	    > $(FLAT_COMPARE_BAD)/func_ff/$$file; done
+	@cmp -s $(FLAT_COMPARE_BAD)/endpoint_paths.txt $(FLAT_COMPARE_BAD)/endpoint_endpoints.txt \
+	  || { echo "no common worst hold endpoint in $(call flat_own_run,func_ff)"; exit 1; }
+	@echo "own flat timing with the worst hold slack of func at FF 2 ps higher, at $$(cat $(FLAT_COMPARE_BAD)/endpoint_paths.txt)"
+	@! $(call flat_compare,$(FLAT_COMPARE_BAD)) --out $(FLAT_COMPARE_BAD)/compare.txt > $(FLAT_COMPARE_BAD)/lines.txt \
+	  || { echo "the comparison passed the moved slack"; exit 1; }
+	@grep -F "$$(cat $(FLAT_COMPARE_BAD)/endpoint_paths.txt)" $(FLAT_COMPARE_BAD)/compare.txt | grep "FAIL$$" \
+	  || { tail -3 $(FLAT_COMPARE_BAD)/compare.txt; echo "the comparison did not reject the moved slack"; exit 1; }
+	@grep "^FAIL" $(FLAT_COMPARE_BAD)/compare.txt
+	@echo "the comparison rejects the moved slack"
+
 # Netlists and SPEF are read back in the functional runs: the netlists, the
 # top's functional constraints and the SS parasitics at SS, the FF
 # parasitics at FF
@@ -369,16 +409,20 @@ handoff_flat_views = $(foreach level,$(HANDOFF_LEVELS), \
   --view "$(level)=netlist=$(HANDOFF_BUILD)/$(level)/$(level).v=$(FLAT_BUILD)/func_ss=linked as $(call handoff_where,$(level))" \
   $(foreach corner,$(HANDOFF_CORNERS),--view \
     "$(level)=spef_$(corner)=$(HANDOFF_BUILD)/$(level)/$(level)_$(corner).spef=$(FLAT_BUILD)/func_$(corner)=read at $(call handoff_where,$(level))")) \
-  --view "rac_top=sdc_func=$(call flat_sdc,func)=$(FLAT_BUILD)/func_ss=read as the flat design's constraints"
+  $(foreach corner,$(HANDOFF_CORNERS),--view \
+    "rac_top=sdc_func_$(corner)=$(call flat_sdc,func,$(corner))=$(FLAT_BUILD)/func_$(corner)=read as the flat design's constraints")
 handoff_sdc_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_BUILD)/$(level)/readback_sdc_$(mode)_$(corner).txt)))
 handoff_readbacks := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/readback_views.txt $(HANDOFF_BUILD)/$(level)/readback_gds.txt) \
   $(handoff_sdc_readbacks) $(foreach corner,$(HANDOFF_CORNERS),$(call flat_annotation,func_$(corner)))
 
 # Views, manifests, read-backs and the drivers without parasitics; any view
-# that fails to read, and any driver missing from the list, fails the target
+# that fails to read, and any driver missing from the list, fails the target.
+# An SDC that is no view, such as the copies of the project's constraints
+# that earlier hand-offs shipped, is removed.
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/manifest.txt) $(handoff_readbacks) \
   $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_BUILD)/func_$(corner)/result.txt)
+	@rm -f $(filter-out $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level))),$(wildcard $(HANDOFF_BUILD)/*/*.sdc))
 	@$(PYTHON) -B scripts/handoff/readback.py flat $(handoff_flat_views) --out $(HANDOFF_BUILD)/readback_flat.txt > /dev/null
 	@for file in $(handoff_readbacks) $(HANDOFF_BUILD)/readback_flat.txt; do \
 	  grep -v '^end$$' $$file; [ "$$(tail -n 1 $$file)" = end ] || echo "fail $$file  unfinished"; \
@@ -402,9 +446,12 @@ handoff-sdc: $(handoff_sdc_readbacks)
 # Broken copies of the views, each of which its check must reject: the LEF,
 # Liberty, GDS, netlist and SPEF read-backs, the pins of the LEF against the
 # Liberty, the GDS against the LEF outline, the flat timing, which must fail
-# on a missing netlist, a cut SPEF and a copy given another level's SPEF,
-# the copy of the sign-off's views, which must stop on a layout changed
-# since its run and on a level without a run, the list of drivers without
+# on a missing netlist, a cut SPEF, a copy given another level's SPEF, an
+# SDC that sources the sign-off's helper, an SDC whose SRAM cell names miss
+# the channels' SRAMs and a clock gate's enable held at 1, which passes no
+# rising edge, the copy of the sign-off's views, which must stop on a
+# layout changed since its run and on a level without a run, the list of
+# drivers without
 # parasitics, which must fail on a net left out of a SPEF and on a listed
 # driver that has parasitics, and the read-back of a resolved SDC, which
 # must fail on a clock arrival 2 ps late, a source line and a missing table
@@ -417,12 +464,14 @@ define handoff_expect_fail
 	@grep -q "^fail $(2) .*$(3)" $(1) || { echo "the read-back did not reject $(2) as it must"; exit 1; }
 endef
 
-# A flat run on broken inputs: case, netlists, SPEF list, the view that it must reject
+# A flat run on broken inputs: case, netlists, SPEF list, the view that it
+# must reject, and optionally an SDC in place of the resolved one and the
+# reason that the rejection must give
 define handoff_flat_fails
-	$(call flat_run,func,ss,$(2),$(3),$(HANDOFF_BAD)/$(1),$(1))
+	$(call flat_run,func,ss,$(2),$(3),$(HANDOFF_BAD)/$(1),$(1),$(5))
 	@$(PYTHON) -B scripts/handoff/readback.py flat --view "$(4)=$(HANDOFF_BAD)/$(1)=read" \
 	  --out $(HANDOFF_BAD)/$(1)/lines.txt
-	$(call handoff_expect_fail,$(HANDOFF_BAD)/$(1)/lines.txt,$(word 1,$(subst =, ,$(4))) $(word 2,$(subst =, ,$(4))),not read)
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/$(1)/lines.txt,$(word 1,$(subst =, ,$(4))) $(word 2,$(subst =, ,$(4))),not read$(if $(6),.*$(6)))
 	@! $(PYTHON) -B scripts/handoff/flat_summary.py --run func_ss=$(HANDOFF_BAD)/$(1) --out $(HANDOFF_BAD)/$(1)/summary.txt \
 	  > /dev/null || { echo "the flat timing summary passed $(1)"; exit 1; }
 endef
@@ -478,6 +527,23 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level))) $(FL
 	$(call handoff_flat_fails,spef_cut,$(flat_netlists),$(call handoff_bad_spefs,$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef),rac_channel=spef_ss=$(HANDOFF_BAD)/spef_cut_parts/rac_channel_ss.spef)
 	@echo "flat timing with the scheduler's SPEF at u_channel2"
 	$(call handoff_flat_fails,spef_other,$(flat_netlists),$(call handoff_bad_spefs,$(call handoff_view,rac_sched,rac_sched_ss.spef)),rac_channel=spef_ss=$(call handoff_view,rac_sched,rac_sched_ss.spef))
+	@echo "flat timing on a resolved SDC that sources the sign-off's helper"
+	@mkdir -p $(HANDOFF_BAD)/sdc_source_parts
+	@sed '2i source $(HANDOFF_SDC_HELPER)' $(call flat_sdc,func,ss) > $(HANDOFF_BAD)/sdc_source_parts/rac_top_func_ss.sdc
+	$(call handoff_flat_fails,sdc_source,$(flat_netlists),$(call flat_spefs,ss),rac_top=sdc_func_ss=$(HANDOFF_BAD)/sdc_source_parts/rac_top_func_ss.sdc,$(HANDOFF_BAD)/sdc_source_parts/rac_top_func_ss.sdc,has a source line: source $(HANDOFF_SDC_HELPER))
+	@echo "flat timing on a resolved SDC whose channel SRAM cell matches nothing"
+	@mkdir -p $(HANDOFF_BAD)/sdc_derate_parts
+	@sed 's|\*/fakeram_256x64 |*/fakeram_256x65 |' $(call flat_sdc,func,ss) > $(HANDOFF_BAD)/sdc_derate_parts/rac_top_func_ss.sdc
+	@! cmp -s $(call flat_sdc,func,ss) $(HANDOFF_BAD)/sdc_derate_parts/rac_top_func_ss.sdc \
+	  || { echo "no SRAM cell name to change in $(call flat_sdc,func,ss)"; exit 1; }
+	$(call handoff_flat_fails,sdc_derate,$(flat_netlists),$(call flat_spefs,ss),rac_top=sdc_func_ss=$(HANDOFF_BAD)/sdc_derate_parts/rac_top_func_ss.sdc,$(HANDOFF_BAD)/sdc_derate_parts/rac_top_func_ss.sdc,42 SRAM instances in the design. 42 expected. 40 without a cell delay derate)
+	@echo "flat timing with the enable of the channel's first clock gate held at 1 in u_channel0"
+	@mkdir -p $(HANDOFF_BAD)/gate_enable_parts
+	@gate=$$(awk '$$1 ~ /^ICG/ { sub(/^\\/, "", $$2); print $$2; exit }' $(call handoff_view,rac_channel,rac_channel.v)); \
+	  test -n "$$gate" || { echo "no clock gate in $(call handoff_view,rac_channel,rac_channel.v)"; exit 1; }; \
+	  { cat $(call flat_sdc,func,ss); echo "set_case_analysis 1 [get_pins {u_channel0/$$gate/ENA}]"; } \
+	  > $(HANDOFF_BAD)/gate_enable_parts/rac_top_func_ss.sdc
+	$(call handoff_flat_fails,gate_enable,$(flat_netlists),$(call flat_spefs,ss),rac_top=sdc_func_ss=$(HANDOFF_BAD)/gate_enable_parts/rac_top_func_ss.sdc,$(HANDOFF_BAD)/gate_enable_parts/rac_top_func_ss.sdc,register clock pins see no rising clock edge. first u_channel0/)
 	@echo "stitching with the scheduler's SPEF as the top's"
 	@mkdir -p $(HANDOFF_BAD)/stitch_top
 	@! $(PYTHON) -B scripts/handoff/stitch_spef.py --top $(call handoff_view,rac_sched,rac_sched_ss.spef) \
@@ -525,7 +591,7 @@ handoff-fails: $(foreach level,$(HANDOFF_LEVELS),$(handoff_views_$(level))) $(FL
 	@mkdir -p $(HANDOFF_BAD)/sdc_helper
 	@sed '2i source $(HANDOFF_SDC_HELPER)' $(call handoff_view,rac_sched,rac_sched_shift_ff.sdc) > $(HANDOFF_BAD)/sdc_helper/rac_sched_shift_ff.sdc
 	$(call handoff_readback_sdc,rac_sched,shift,ff,$(HANDOFF_BAD)/sdc_helper/rac_sched_shift_ff.sdc,$(call handoff_sdc_slacks,rac_sched,shift,ff),$(HANDOFF_BAD)/sdc_helper/lines.txt)
-	$(call handoff_expect_fail,$(HANDOFF_BAD)/sdc_helper/lines.txt,rac_sched sdc_shift_ff,names $(patsubst %/,%,$(dir $(HANDOFF_SDC_HELPER))))
+	$(call handoff_expect_fail,$(HANDOFF_BAD)/sdc_helper/lines.txt,rac_sched sdc_shift_ff,names $(handoff_sdc_hidden))
 	@echo "resolved SDC without the project's slacks"
 	$(call handoff_readback_sdc,rac_top,func,ff,$(call handoff_view,rac_top,rac_top_func_ff.sdc),$(HANDOFF_BAD)/sdc_slacks/rac_top_func_ff.txt,$(HANDOFF_BAD)/sdc_slacks/lines.txt)
 	$(call handoff_expect_fail,$(HANDOFF_BAD)/sdc_slacks/lines.txt,rac_top sdc_func_ff,not run: missing)

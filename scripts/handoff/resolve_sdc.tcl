@@ -76,8 +76,18 @@ foreach line $lines {
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} {
     continue
   }
-  if {[regexp {^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> indent kind name side value rest]
+  if {[regexp {^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S.*)$} $line -> indent kind name side tail]
       && [dict exists $outside $name]} {
+    # The value is one word, which can be a bracketed command with spaces
+    set end [string first " " $tail]
+    while {$end >= 0 && ![info complete [string range $tail 0 $end-1]]} {
+      set end [string first " " $tail $end+1]
+    }
+    if {$end < 0} {
+      error "unparsed line of $source_sdc: $line"
+    }
+    set value [string range $tail 0 $end-1]
+    set rest [string range $tail $end+1 end]
     set clock [dict get $outside $name]
     set sign [expr {$kind eq "input" ? "+" : "-"}]
     lappend resolved "${indent}set_${kind}_delay -clock $clock -$side \[expr {$value $sign \$${clock}_arrival_$side}\] $rest"
