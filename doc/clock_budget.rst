@@ -86,6 +86,53 @@ edge (x = 443.4 um). The pin's own wire is about 138 um of M7 down to the root b
 the spine sees about 16 fF. Every figure below counts from the pin, so the chip adds its
 own latency to the pin on top.
 
+Release 1.2
+-----------
+
+The release run of release 1.2 (run record "Release 1.2") gives these figures. The flow now
+extracts routed wires as the sign-off does, so the flow's ``after clock`` lines and the own
+clock report on the sign-off's parasitics give the same partition figures. Times are in ps,
+first / mean / last, and the SRAM clock pins are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Flops
+     - SRAM clock pins
+     - Skew
+     - Budget
+   * - ``rac_channel``, SS
+     - 267.9 / 282.4 / 306.4 (11,237 pins)
+     - 273.4 / 283.4 / 287.8 (10 pins)
+     - 38.6
+     - 280 -20/+15: met (+2.4)
+   * - ``rac_channel``, FF
+     - 143.8 / 153.9 / 171.7
+     - 150.5 / 154.5 / 159.6
+     - 27.9
+     -
+   * - ``rac_sched``, SS
+     - 232.3 / 238.8 / 250.6 (8,520 pins)
+     - 240.5 / 240.9 / 241.4 (2 pins)
+     - 18.3
+     - 240 +/- 20: met (-1.2)
+   * - ``rac_sched``, FF
+     - 123.6 / 129.5 / 138.6
+     - 132.3 / 132.6 / 132.9
+     - 14.9
+     -
+
+Across the hierarchy, the own flat report puts the latest flop at 610.9 ps at SS (363.7 ps
+at FF), a ``u_channel0`` FIFO flop, with 49.0 ps of skew at SS and 45.2 ps at FF, and the
+port registers within 35.2 ps of their stations at SS and 27.5 ps at FF. The flow, which
+reads the partitions through their views, gives 597.9 ps for the latest flop.
+
+The channel's skew of 38.6 ps against 20.3 ps in the tables below comes from the clock
+tree of release 1.1 (scan chains by clock branch and the SRAM clock pins on the register
+tree), and stays inside the 60 ps of a partition. The tables below are those of the
+release builds of commits cb87848 and 9aacb2e.
+
 Measured figures
 ----------------
 

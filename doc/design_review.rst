@@ -12,7 +12,8 @@ changes made for release 1.1 (scan chains by clock branch, hold repair without p
 client window and the top's balance), in which cases were worked at SS and FF on the flow's
 layouts separately from the work on the changes. D10 to D16 come from the same kind of
 review of the top's trunk lane, the fine delay cells in its balance and the leakage
-recovery (commits 1342060 and 5c47cb4). Each finding has been fixed in the
+recovery (commits 1342060 and 5c47cb4). J1 to J8 come from a read of release 1.1 (commit
+df7fd16) as an integrator would read it. Each finding has been fixed in the
 plan or the Eufaula-RAC interface unless the table gives a reason.
 
 Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
@@ -511,7 +512,7 @@ input. Problems that the runs found by themselves are described in the run recor
        (run record "Release 1.1").
      - Read of the plan, the constraints, ``signoff/pending`` and the run records against
        the release run. The hold closure record keeps its 1.0 tables with their commit, and
-       its 1.1 figures are in the release record.
+       its 1.1 figures are in the release record. Reopened by J6.
    * - H7
      - The hand-off makefile is written as nested ``$(if $(filter ...))`` expressions that a
        reader cannot follow.
@@ -657,3 +658,76 @@ input. Problems that the runs found by themselves are described in the run recor
      - Low
      - None needed.
      - The chain procedures run on set needs in a scratch session. Closed.
+   * - J1
+     - The flow's timing and the sign-off's differ at the top by up to 28 ps of capture clock
+       at one hop, and hold padding covers the gap: the top's hold cells grew from 4.44% to
+       5.50%, on paths with over 300 ps of setup.
+     - High
+     - The router's own extractor gave the wide clock trunk up to 70% more load than the
+       sign-off's extraction. The flow now extracts routed wires with OpenROAD's extractor
+       and the database's cut resistances, as the sign-off does, and the top repairs hold
+       without padding.
+     - ``make flow-compare`` on the release layouts: register endpoints within 0.3 ps at
+       the worst setup endpoints and 97% within 1 ps in hold; the ports' band and 18
+       scheduler inputs at SS, 2.4 ps optimistic, are listed (run record "Release 1.2").
+       The top's hold cells are 0.69%. Open for those 18 endpoints.
+   * - J2
+     - Delay cells leave dont-use before slew repair, so slew and setup repair place them
+       and the hold-cell count includes them.
+     - Medium
+     - They leave dont-use only around hold repair. The own check counts the cells that hold
+       repair named, and the repair buffers on a line of their own.
+     - Own checks in the release run: no delay cell outside hold repair's. Closed.
+   * - J3
+     - The hand-off's flat timing still reads the copied SDC, which sources the sign-off's
+       helper, and the own flat check and the hand-off pick different reference registers.
+     - High
+     - The flat timing reads the resolved SDC alone, and the hand-off ships no file with a
+       source line. The own flat check counts port delays from the top's registers, as the
+       top's timing and the resolved SDC do, and restates reference-pin port delays as the
+       resolved SDC states them.
+     - ``make flat-compare`` on release 1.1's views: within 1.00 ps at the 20 worst
+       endpoints of each mode and corner; ``make handoff-fails`` with the new cases
+       passes there. Not yet run on the 1.2 build. Open until it is.
+   * - J4
+     - Figures in the README come from runs of other commits, among them a client hold
+       that no run gives and a probe that compared two different extractions.
+     - High
+     - Every figure of the 1.2 candidate comes from one build of a clean clone, and each
+       claim names its run and commit. The README's release table names each release's
+       commit.
+     - README, run record "Release 1.2". Open until the release run finishes.
+   * - J5
+     - The record of figures is stale, and the aims beyond the specification are judged by
+       nothing.
+     - Medium
+     - The own checks print each aim as an AIM line with MET or MISSED, apart from the
+       verdict. ``runs/signoff.csv`` is written by the sign-off's own record runs on the
+       release build.
+     - Own checks and ``own-checks-fails`` in the release run. Closed.
+   * - J6
+     - Documents written from older runs (the hold closure record, the clock budget, the
+       integration notes, the README's main table), and a channel IR drop that rose from
+       0.32% to 0.48% without a word.
+     - Medium
+     - The README's tables and the release record are written from the 1.2 release run. The
+       grid did not change; the drop sits at four clock leaf buffers under an SRAM row.
+     - Read of the README against the release run. The hold closure record and the clock
+       budget keep their older tables with the commit of each, and point to the release
+       record for 1.2. Open for those two documents.
+   * - J7
+     - The attempts on the client inputs' setup and the scheduler's hold cells did not
+       reach their causes.
+     - Medium
+     - The client setup aim is met in 1.2 (+27.3 ps) by the new reference and extraction.
+       The scheduler's return data on a cluster of their own was not run.
+     - Own checks in the release run. Open for the scheduler.
+   * - J8
+     - Flow scripts: an unused early-branch script, the top's tree naming its partitions,
+       the channel's client budget given twice, and an SRAM derate that could match
+       nothing in flat timing.
+     - Low
+     - The early-branch script is gone, the client budget is derived once in the channel's
+       constraints, and both flat timings stop unless the derate reaches all 42 SRAMs.
+     - ``make handoff-fails`` (an SRAM name that matches nothing). Open for the top's tree,
+       which still names its partitions.

@@ -258,22 +258,19 @@ README.
 Open items
 ----------
 
-These stand open in release 1.0 (commit 9aacb2e, run record "Whole sign-off and
-release"); none of them changes a pin, a window or a latency above.
+These stand open in release 1.2 (run record "Release 1.2"); none of them changes a pin,
+a window or a latency above.
 
-- The client inputs have no setup margin left in flat timing: ``client3_data[227]``
-  meets its 270 ps budget with +0.01 ps at SS. The chip must hold the client windows as
-  given, with nothing taken from the block's side.
-- The port registers lie up to 54.4 ps from their stations at SS against the 40 ps aimed
-  at, by the clock offsets that the top sets on purpose. It is inside the block and
-  covered by its sign-off.
-- The latest clock pin is 624.0 ps from ``clk`` at SS against the 620 ps aimed at
-  (640 ps limit); it is an SRAM clock pin, so the figure is an estimate.
 - A 400G client must return its credits within 9 cycles (Clients, above); at 14 cycles the
   80-credit pool carries 1,327 Gb/s in all.
-- The SRAMs have no layout (DRC and the SRAMs, above).
+- The SRAMs have no layout (DRC and the SRAMs, above), and every SRAM timing figure is an
+  estimate.
 - The M8 supply pair in the port band lies 0.25 um apart, under the 1 um of rule M8.S.8;
   the sign-off counts that rule among those that stock blocks break and does not judge it.
+
+The client inputs meet their 270 ps budget in flat timing with +27.3 ps at SS, and hold
+at FF with +17.0 ps, counted from the top's reference register. The latest clock pin is
+610.9 ps from ``clk`` at SS, and the port registers lie within 35.2 ps of their stations.
 
 Hand-off views
 --------------
@@ -296,8 +293,8 @@ Make builds the views from a clean checkout into ``build/``. None of them is com
    * - SPEF
      - Parasitics of each level for each corner, from the sign-off's extraction
    * - SDC
-     - Constraints of each level for each mode (``func``, ``shift``), as the project keeps
-       them and resolved for each corner
+     - Constraints of each level for each mode (``func``, ``shift``), resolved for each
+       corner, with no file that sources another
    * - Clock budget
      - Insertion delay from the ``clk`` pin to flops and SRAM clock pins of each level
 
@@ -305,14 +302,14 @@ The netlist and SPEF of each level are the ones that the level's sign-off run ex
 extracted and timed, so a chip that reads them sees the parasitics that were signed off.
 ``make handoff`` copies them from that run and stops when a level has no finished run, or
 when the run's report gives another sum for the level's routed DEF than the DEF in the
-build. Each manifest names the run and its verdict. In the flat timing of the hand-off 46
-drivers have no parasitics, because their outputs drive no wire: 15 carry outputs of full
-adders in the partitions that are unconnected or have no load, counted once per copy, and
-the top's unread input ``ahb_htrans[0]``. ``scripts/handoff/unannotated.txt`` lists each
+build. Each manifest names the run and its verdict. In the flat timing of the hand-off 29
+drivers have no parasitics, because their outputs drive no wire: carry outputs of full
+adders in the partitions that are unconnected or have no load (six in each channel copy,
+four in the scheduler), and the top's unread input ``ahb_htrans[0]``. ``scripts/handoff/unannotated.txt`` lists each
 one with its reason, and the hand-off fails on a driver without parasitics that the list
 does not give, and on a listed driver that has parasitics. The timing model of ``rac_top``
-is still written by the layout tool from its own extraction, so its arcs can differ
-slightly from a timing run on the SPEF.
+is written by the layout tool on the flow's extraction, which runs the same extractor as
+the sign-off.
 
 A net that crosses a partition's edge has two networks in the views: the top's, from its
 driver or loads to the partition's pin, and the partition's, from its port to the loads or
@@ -325,9 +322,7 @@ therefore joins the two sides of every such net into one network
 (``scripts/handoff/stitch_spef.py``, 5,519 nets at 5,511 partition pins) and reads that file
 after the level SPEFs. A chip that times the hierarchy flat in such a timer needs the same
 file, or its own tool's stitching of hierarchical parasitics. The layout tool's timer joins
-the two sides itself, and gives the same capacitance and delay on both sides of the edge as
-OpenSTA with the stitched file (run record "Client inputs and the flat timing of the
-hand-off").
+the two sides itself.
 
 The project's constraints count every port budget from the clock arrival at one register
 of the level, the one nearest the mean, which a procedure of the sign-off tools finds once

@@ -16,6 +16,54 @@ group arrivals in the flow differ from the tables below by at most 1.9 ps at SS 
 cells by class are in the section "Hold cells by class", and its sign-off and own-check
 figures in the run record "Whole sign-off and release".
 
+Release 1.2
+-----------
+
+In release 1.2 the flow extracts routed wires as the sign-off does, and the top's ECO
+repairs only the endpoints under its hold margin, with no padding. Its hold cells fell to
+407 (26.8 um2, 0.69% of the cell area), against 3,619 in release 1.1. The tree and its
+groups are as described below. From ``make hold-classes`` on the release build of release
+1.2 (run record "Release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, largest classes
+     - Cells
+     - um2
+     - Share
+   * - ``rac_top``: ``u_channel1`` into its return station
+     - 71
+     - 4.2
+     - 0.11%
+   * - ``rac_top``: scan hops inside the return data stations
+     - 37
+     - 2.5
+     - 0.06%
+   * - ``rac_top``: all
+     - 408
+     - 26.8
+     - 0.69%
+   * - ``rac_sched``: ports into ``u_request``
+     - 2,292
+     - 183.6
+     - 3.33%
+   * - ``rac_sched``: all
+     - 2,562
+     - 201.4
+     - 3.66%
+   * - ``rac_channel``: ports into ``u_ingress``
+     - 664
+     - 66.4
+     - 0.91%
+   * - ``rac_channel``: all
+     - 1,059
+     - 92.2
+     - 1.26%
+
+The class tool counts every delay cell, and finds one at the top that hold repair did not
+name. The sections below keep the figures of the builds that they name.
+
 The tree
 --------
 

@@ -86,3 +86,11 @@ client_inputs return stations 1 and 2 at -35 ps (flow),rac_top,5_eco,9.29,0.0,11
 client_inputs channel tree clusters of 60 (sign-off placement routing power slack),rac_channel,sign-off,8.6,n/a,8.2,n/a,n/a,7316.3,f856bfe with the cluster size (not committed)
 client_inputs channel tree clusters of 60 (flow),rac_top,5_eco,-7.83,-22.3,8.55,n/a,n/a,3882.6,f856bfe with the cluster size (not committed)
 client_inputs scheduler tree clusters of 40 (sign-off placement routing power slack),rac_sched,sign-off,-0.4,n/a,9.2,n/a,n/a,5504.6,f856bfe with the cluster size (not committed)
+release_1_2 extraction check on release 1.1's top (router's extractor),rac_top,final,n/a,n/a,n/a,n/a,n/a,3936.7,df7fd16
+release_1_2 new extraction no padding variant A (flow),rac_channel,5_eco,13.92,0.0,9.93,n/a,n/a,7330.4,3240c25 (working tree before commit)
+release_1_2 new extraction no padding variant A (flow),rac_sched,5_eco,4.99,0.0,9.56,n/a,n/a,5509.7,3240c25 (working tree before commit)
+release_1_2 new extraction no padding variant A (flow),rac_top,5_eco,3.3,0.0,9.75,n/a,n/a,3878.8,3240c25 (working tree before commit)
+release_1_2 variant A (sign-off slack clocks electrical),rac_top,sign-off,11.9,n/a,9.8,n/a,n/a,3879.0,3240c25 (working tree before commit)
+release_1_2 release run (sign-off),rac_channel,sign-off,14.1,n/a,9.9,n/a,n/a,7330.4,d7358f5
+release_1_2 release run (sign-off),rac_sched,sign-off,5.1,n/a,9.1,n/a,n/a,5509.7,d7358f5
+release_1_2 release run (sign-off),rac_top,sign-off,11.9,n/a,9.8,n/a,n/a,3879.0,d7358f5
