@@ -686,9 +686,10 @@ input. Problems that the runs found by themselves are described in the run recor
        source line. The own flat check counts port delays from the top's registers, as the
        top's timing and the resolved SDC do, and restates reference-pin port delays as the
        resolved SDC states them.
-     - ``make flat-compare`` on release 1.1's views: within 1.00 ps at the 20 worst
-       endpoints of each mode and corner; ``make handoff-fails`` with the new cases
-       passes there. Not yet run on the 1.2 build. Open until it is.
+     - ``make flat-compare`` on the 1.2 candidate's build (ef5187f): within 0.97 ps at the
+       20 worst setup and hold endpoints of each mode and corner. ``make handoff-fails``
+       with the new cases passed on release 1.1's views and has not run on 1.2's. Closed
+       for the comparison.
    * - J4
      - Figures in the README come from runs of other commits, among them a client hold
        that no run gives and a probe that compared two different extractions.

@@ -4,9 +4,8 @@ Release 1.2
 Release 1.2 makes the flow time the layouts as the sign-off does, drops the top's hold
 padding and makes the hand-off's flat timing stand on its own views. It adds no function
 and changes no RTL. This record describes its candidate. Every figure below comes from one
-clean clone with an empty ``build/``, unless a row names another run. The release bars,
-``make handoff`` and ``make flat-timing`` have not finished on that build, so release 1.2
-is not recorded yet.
+clean clone with an empty ``build/``, unless a row names another run. The release bars
+have not run on that build, so release 1.2 is not recorded yet.
 
 Release run
 -----------
@@ -18,8 +17,23 @@ On the same build at 2ce11b8, ``make own-checks`` passed (12:58 to 12:59 UTC) an
 ``signoff run --record`` gave SIGNOFF PASS at each level (12:59 to 13:39 UTC), which wrote
 ``runs/signoff.csv``. The first ``make handoff`` stopped: six carry outputs in the channel
 that the list of drivers without parasitics named now drive an inverter, and another is
-left unconnected. Commit ef5187f corrects the list. The release bars, the hand-off and its
-flat timing were not run to the end before this record was written.
+left unconnected. Commit ef5187f corrects the list, and at ef5187f ``make handoff``,
+``make flat-timing`` and ``make flat-compare`` pass (finished 14:54 UTC):
+
+.. code-block:: text
+
+   mode   corner  setup ps  failing   hold ps  failing  parasitics
+   func   ss          14.3        0      16.9        0  29 of 222247 drivers unannotated
+   func   ff         146.0        0       9.8        0  29 of 222247 drivers unannotated
+   shift  ss        1715.8        0      16.9        0  29 of 222247 drivers unannotated
+   shift  ff        2887.8        0       9.8        0  29 of 222247 drivers unannotated
+   aim flat_timing_client_setup_func_ss  +27.2 ps at u_channel3/u_ingress.lane_data[209]$_DFF_P_/D (aim at least +20 ps) MET
+   aim flat_timing_client_hold_func_ff  +15.9 ps at u_channel0/u_ingress.lane_data[293]$_DFF_P_/D (aim at least +10 ps) MET
+   shift_ff: largest difference 0.97 ps, differences over 1 ps: 0
+   PASS the hand-off's and the own flat timing agree within 1 ps at their 20 worst setup and hold endpoints
+
+``make flow-compare`` on that build fails as on the earlier build of the same layouts,
+with the 18 endpoints described below.
 
 .. code-block:: text
 
@@ -203,7 +217,4 @@ What was not run
 - The ECO's margins at the top (25 ps of setup, 10 ps of hold) were not derived again
   for the new extraction. A run with 10 and 5 ps was started and stopped before its top
   finished.
-- ``signoff run --release`` at each level, and ``make handoff``, ``make flat-timing``,
-  ``make flat-compare`` and ``make flow-compare`` on the release build. The flow
-  comparison above ran on the build of the same layouts, and the hand-off comparison on
-  release 1.1's views, where it agreed within 1.00 ps.
+- ``signoff run --release`` at each level on the candidate's build.
