@@ -32,8 +32,10 @@ left unconnected. Commit ef5187f corrects the list, and at ef5187f ``make handof
    shift_ff: largest difference 0.97 ps, differences over 1 ps: 0
    PASS the hand-off's and the own flat timing agree within 1 ps at their 20 worst setup and hold endpoints
 
-``make flow-compare`` on that build fails as on the earlier build of the same layouts,
-with the 18 endpoints described below.
+``make flow-compare`` on that build stopped: two of its sessions for the scheduler ran at
+once and wrote the same extraction file. The flow's sessions of one level now take turns
+(0e03c54 and after), and the comparison was not run again on that build. The figures
+below are from the earlier build of the same layouts.
 
 .. code-block:: text
 

@@ -23,7 +23,9 @@ compare_libs = $(call compare_cells,$(2)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x6
 .PHONY: flow-compare
 
 # One pair of sessions: level, mode, corner. The sign-off's reading picks
-# the endpoints, and the flow's reading times the same ones.
+# the endpoints, and the flow's reading times the same ones. The flow's
+# extraction writes its files into the level's folder, so the flow's
+# sessions of one level take turns.
 define compare_rules
 $(COMPARE_BUILD)/$(1)/$(2)_$(3)/flow.tsv: $(BUILD)/$(1)/final.odb $(COMPARE_SIGNOFF)/$(1)/layout/final.odb
 	@rm -rf $$(@D) && mkdir -p $$(@D)
@@ -37,7 +39,7 @@ $(COMPARE_BUILD)/$(1)/$(2)_$(3)/flow.tsv: $(BUILD)/$(1)/final.odb $(COMPARE_SIGN
 	@COMPARE_SIDE=flow COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SDC=constraints/$(1)_$(2).sdc \
 	  COMPARE_OUT=$$@.new COMPARE_ENDPOINTS=$$(@D)/signoff.tsv PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
 	  BUILD_DIR=$(BUILD)/$(1) EXTRACTOR="$(EXTRACTOR)" \
-	  timeout $(COMPARE_TIMEOUT) $(PNR) -threads $(COMPARE_THREADS) -exit scripts/compare/timing.tcl > $$(@D)/flow.log 2>&1 \
+	  flock $(BUILD)/$(1)/compare.lock timeout $(COMPARE_TIMEOUT) $(PNR) -threads $(COMPARE_THREADS) -exit scripts/compare/timing.tcl > $$(@D)/flow.log 2>&1 \
 	  || { tail -5 $$(@D)/flow.log; exit 1; }
 	@mv $$@.new $$@
 
