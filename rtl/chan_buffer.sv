@@ -129,11 +129,19 @@ module chan_buffer
   always @(posedge clk)
     if (!reset_cycles[3]) reset_cycles <= reset === 1'b1 ? reset_cycles + 4'd1 : 4'd0;
 
-  // One SRAM access a cycle, and a return exactly two cycles after each request
+  // One SRAM access a cycle, and a return exactly two cycles after each
+  // request. A reset clears the requests in flight, so the return is checked
+  // only once the reset has been off for both cycles.
+  int unsigned cycles_out_of_reset = 0;
+  always @(posedge clk)
+    if (reset !== 1'b0) cycles_out_of_reset <= 0;
+    else if (cycles_out_of_reset < 2) cycles_out_of_reset <= cycles_out_of_reset + 1;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_port_check
     assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) !(sram_read[b] && sram_write[b]));
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3]) ret_valid == $past(req_valid, 2));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_cycles[3])
+                   cycles_out_of_reset < 2 || ret_valid == $past(req_valid, 2));
 
 endmodule

@@ -463,10 +463,13 @@ module rac_top
   );
 
   // Line word, registered again beside its pins. The data is reset as well,
-  // because the scheduler sees a main reset only some cycles later and the
-  // pins must carry zeros while line_valid is low. The station spans half the
-  // die, so it is cut into slices with a reset stage each; the last slice
-  // also holds line_valid, whose pin lies east of the word.
+  // because the scheduler leaves a main reset some cycles after this station
+  // and the pins must carry zeros while line_valid is low. The main reset
+  // lasts at least eight cycles, which keeps the station in reset until the
+  // scheduler's outputs are zero, however short the pulse at the pin.
+  // The station spans half the die, so it is cut into slices with a reset
+  // stage each; the last slice also holds line_valid, whose pin lies east of
+  // the word.
   localparam int LINE_SLICES = 8;
   localparam int SLICE_BITS = LINE_BITS / LINE_SLICES;
 
@@ -664,9 +667,16 @@ module rac_top
   always @(posedge clk)
     if (!reset_cycles[3]) reset_cycles <= main_reset_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
 
+  // They compare with the timer two cycles back, so they start once the
+  // reset has been off for two cycles
+  int unsigned cycles_out_of_reset = 0;
+  always @(posedge clk)
+    if (main_reset_n !== 1'b1) cycles_out_of_reset <= 0;
+    else if (cycles_out_of_reset < 2) cycles_out_of_reset <= cycles_out_of_reset + 1;
+
   assert property (@(posedge clk) disable iff (!main_reset_n || !reset_cycles[3])
-    port_sf_start == {(CHANNELS + 1){$past(timer_sf_start, 2)}});
+    cycles_out_of_reset < 2 || port_sf_start == {(CHANNELS + 1){$past(timer_sf_start, 2)}});
   assert property (@(posedge clk) disable iff (!main_reset_n || !reset_cycles[3])
-    port_commit == {(CHANNELS + 1){$past(timer_commit, 2)}});
+    cycles_out_of_reset < 2 || port_commit == {(CHANNELS + 1){$past(timer_commit, 2)}});
 
 endmodule

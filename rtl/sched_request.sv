@@ -331,13 +331,19 @@ module sched_request
   always @(posedge clk)
     if (!reset_cycles[3]) reset_cycles <= rst_n === 1'b0 ? reset_cycles + 4'd1 : 4'd0;
 
-  // Fixed return latency and no buffer overflow. The latency is checked from
-  // RETURN_LATENCY cycles after a reset, when the history is clean. The
-  // checks compare rst_n with !== because it is unknown until the top's reset
-  // stations have been clocked.
+  // Fixed return latency and no buffer overflow. A reset clears the requests
+  // in flight, so the latency is checked only once rst_n has been high for
+  // the whole latency, however short the reset was. The checks compare rst_n
+  // with !== because it is unknown until the top's reset stations have been
+  // clocked.
+  int unsigned cycles_out_of_reset = 0;
+  always @(posedge clk)
+    if (rst_n !== 1'b1) cycles_out_of_reset <= 0;
+    else if (cycles_out_of_reset < RETURN_LATENCY) cycles_out_of_reset <= cycles_out_of_reset + 1;
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_return_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3])
-                     $past(rst_n, RETURN_LATENCY) !== 1'b1 || return_valid[c] == $past(req_valid[c], RETURN_LATENCY));
+                     cycles_out_of_reset < RETURN_LATENCY || return_valid[c] == $past(req_valid[c], RETURN_LATENCY));
   end
 
   // A superframe start never finds the previous stream start still waiting,

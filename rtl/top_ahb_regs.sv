@@ -164,10 +164,10 @@ module top_ahb_regs
   // Kept apart from the rest because hwdata arrives late in the cycle
   assign commit_refused = write && is_ctrl && ahb_hwdata[0] && (pending || !settings_legal);
 
-  // Transfer sequence. The reset holds the slave idle but keeps a transfer
-  // taken in its last two cycles, after the pin has risen, which then waits
-  // in DECODE for the status copies. The master is idle while the pin is low,
-  // so ahb_hreadyout stays high there.
+  // Transfer sequence. A transfer taken during the reset is held for two
+  // wait states and then ended OKAY with no effect, unless the reset ends
+  // first: one taken in its last two cycles, after the pin has risen, stays
+  // in DECODE and is served once the status copies are valid.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       state <= take || taken ? DECODE : IDLE;

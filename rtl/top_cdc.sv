@@ -284,20 +284,23 @@ module top_cdc
   assign read_valid = exec && !op_write;
   assign read_addr = op_addr;
 
-  // Acknowledge and response
+  // Acknowledge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_ack <= 1'b0;
-      resp_error <= 1'b0;
-    end else begin
-      if (!access_req_sync) begin
-        access_ack <= 1'b0;
-      end else if (exec) begin
-        access_ack <= 1'b1;
-      end
-      if (exec) begin
-        resp_error <= commit_refused || cal_refused;
-      end
+    end else if (!access_req_sync) begin
+      access_ack <= 1'b0;
+    end else if (exec) begin
+      access_ack <= 1'b1;
+    end
+  end
+
+  // Response. It has no reset, because the fabric side reads it on an
+  // acknowledge that it still sees for two cycles after a main reset has
+  // cleared the acknowledge here.
+  always_ff @(posedge clk) begin
+    if (exec) begin
+      resp_error <= commit_refused || cal_refused;
     end
   end
 

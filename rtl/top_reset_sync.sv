@@ -9,11 +9,18 @@ module top_reset_sync (
   output logic main_reset_fabric_n
 );
 
+  localparam int MAIN_MIN_CYCLES = 8;
+
   logic main_sync_n;
   logic fabric_sync_n;
   logic main_seen_n;
 
-  reset_sync u_main (
+  // The main reset lasts at least MAIN_MIN_CYCLES cycles, however short the
+  // pulse at the pin. The groups of the main domain take it through one to
+  // four registers, so a pulse of a cycle or two would release the shallow
+  // groups, such as the line station and the counters, before the scheduler
+  // and the channels had been reset.
+  reset_sync #(.MIN_CYCLES(MAIN_MIN_CYCLES)) u_main (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (main_sync_n)
