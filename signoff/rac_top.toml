@@ -97,7 +97,8 @@ reason = "four-phase request and acknowledge of the register access and of the i
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.u_main.meta", "u_reset_sync.u_main.rst_out_n"]
-reason = "asserted at once and released through the main domain's two-stage reset synchronizer"
+gated_by = ["u_reset_sync.u_main.g_min.history", "u_reset_sync.u_main.rst_out_n"]
+reason = "asserted at once and released through the main domain's two-stage reset synchronizer; the release also waits until the reset is eight cycles old, which the synchronizer's own history of its output decides"
 
 [[crossing]]
 scheme = "reset"
@@ -118,7 +119,7 @@ reason = "the access payload is loaded before the request rises and held until t
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.resp_rdata", "u_cdc.resp_error"]
-reason = "the response is loaded before the acknowledge rises and held until the request falls; the fabric side copies it on the synchronized acknowledge"
+reason = "the response is loaded with the acknowledge's rise and has no reset, so it holds until the next access is executed, which waits for the request to fall and rise again; the fabric side copies it on the synchronized acknowledge"
 
 # In the functional mode scan_en is 0, so no flop selects its scan input and
 # the tester holds the scan pins; shift mode times them
