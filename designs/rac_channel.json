@@ -66,7 +66,8 @@
    "+test=fabricreset",
    "+test=stall",
    "+test=slip",
-   "+test=registers"
+   "+test=registers",
+   "+test=shortreset"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2060,6 +2060,253 @@ module rac_tb;
     check_counters("after 65,540 dropped lanes");
   endtask
 
+  // Short main resets. The line may carry a few more words after rst_n falls, until the
+  // reset reaches the station beside its pins. From the first idle cycle after the fall
+  // until the line of the first swap, every cycle must be quiet.
+  localparam int QUIET_OFF = 0;
+  localparam int QUIET_FALL = 1;
+  localparam int QUIET_IDLE = 2;
+
+  int quiet_watch = QUIET_OFF;
+  longint quiet_fall;
+  longint quiet_start;
+  int quiet_errors;
+  string quiet_what;
+
+  function automatic void quiet_fail(string message);
+    quiet_errors++;
+    if (quiet_errors <= 3) fail($sformatf("%s: %s", quiet_what, message));
+    else errors++;
+  endfunction
+
+  always @(negedge clk) begin
+    if (quiet_watch == QUIET_FALL) begin
+      if (quiet_fall < 0) quiet_fall = cycle;
+      if (line_valid === 1'b0 || cycle >= quiet_fall + 6) begin
+        if (line_valid !== 1'b0) quiet_fail($sformatf("line_valid still high %0d cycles after rst_n fell", cycle - quiet_fall));
+        quiet_start = cycle;
+        quiet_watch = QUIET_IDLE;
+      end
+    end
+    if (quiet_watch == QUIET_IDLE) begin
+      if (reset_fall >= quiet_fall && active_cfg >= 0 && cycle >= start_cycle[activation_start[active_cfg]] + LINE_DELAY) begin
+        if (quiet_errors > 3) note($sformatf("%s: %0d more cycles were not quiet", quiet_what, quiet_errors - 3));
+        note($sformatf("%s: line idle from %0d cycles after the fall to the first swap in cycle %0d", quiet_what,
+                       quiet_start - quiet_fall, cycle));
+        quiet_watch = QUIET_OFF;
+      end else if (line_valid !== 1'b0) begin
+        quiet_fail($sformatf("line_valid is high %0d cycles after rst_n fell and %0d after the line went idle, quarter 0 %s",
+                             cycle - quiet_fall, cycle - quiet_start, word_text(line_data[WORD_BITS-1:0])));
+      end else if (line_data !== '0) begin
+        quiet_fail($sformatf("line_data is not zero with line_valid low %0d cycles after rst_n fell, quarter 0 %s",
+                             cycle - quiet_fall, word_text(line_data[WORD_BITS-1:0])));
+      end
+    end
+  end
+
+  // Falls at phase (a fraction of clk) after the next rising edge and lasts length cycles.
+  // The bench's line and credit_init checks wait for the reset to act, as after any fall.
+  // The clients restart their streams when they see rst_n low, but the channels reset some
+  // cycles later, after a short pulse has ended. Lanes sent in between would be cleared
+  // with the FIFOs, so the clients pause until credit_init is high.
+  task automatic short_reset(real phase, int length, string what);
+    longint start;
+    bit all_init;
+    @(posedge clk);
+    #(period_ns * phase);
+    note(what);
+    judge_from = cycle + 7;
+    quiet_what = what;
+    quiet_fall = -1;
+    quiet_errors = 0;
+    quiet_watch = QUIET_FALL;
+    for (int k = 0; k < CHANNELS; k++) client_stall[k] = 1;
+    rst_n = 1'b0;
+    #(period_ns * length);
+    rst_n = 1'b1;
+
+    start = cycle;
+    do begin
+      @(negedge clk);
+      all_init = 1;
+      for (int k = 0; k < CHANNELS; k++) if (client_credit_init[k] !== 1'b1) all_init = 0;
+    end while (!all_init && cycle - start < 16);
+    for (int k = 0; k < CHANNELS; k++) client_stall[k] = 0;
+  endtask
+
+  task automatic reg_write_any(input logic [11:0] address, input logic [31:0] value, output bit error);
+    bus_write = 1'b1;
+    bus_address = address;
+    bus_wdata = value;
+    bus_size = 3'd2;
+    bus_expect_error = 1'b0;
+    bus_any_response = 1'b1;
+    bus_check = 1'b0;
+    bus_requests++;
+    wait (bus_served == bus_requests);
+    error = bus_error;
+  endtask
+
+  // Entries 0 to 119 idle, and channel k owns quarter k of entries 120 to 255
+  function automatic int build_tail(string name, int c);
+    int id;
+    id = new_config(name);
+    cfg_fec[id] = 32'd1;
+    for (int k = 0; k < CHANNELS; k++) cfg_chan[id][k] = {1'b1, 1'b0, 14'(c), 8'd0, 8'd136};
+    for (int e = 0; e < SF_CYCLES; e++) cfg_cal[id][e] = e < 120 ? 32'hFFFF_FFFF : 32'h0302_0100;
+    analyse_config(id);
+    return id;
+  endfunction
+
+  task automatic check_resumed(int id, longint bytes_before [CHANNELS], string what);
+    for (int k = 0; k < CHANNELS; k++)
+      if (total_bytes[k] - bytes_before[k] < longint'(chan_c(id, k)) * SLOT_BYTES)
+        fail($sformatf("%s: channel %0d carried %0d bytes in two superframes after the bring-up", what, k,
+                       total_bytes[k] - bytes_before[k]));
+  endtask
+
+  // Short resets in mid-traffic, each followed by a new bring-up
+  task automatic shortreset_line();
+    int id;
+    int c [CHANNELS];
+    int n [CHANNELS];
+    bit enable [CHANNELS];
+    longint bytes_before [CHANNELS];
+    for (int k = 0; k < CHANNELS; k++) begin
+      c[k] = rate_slots(400);
+      n[k] = quarters_for(c[k]);
+    end
+    enable = '{1, 1, 1, 1};
+    build_config("short_line", SF_CYCLES, 0, c, n, enable, id);
+    bring_up(id);
+    wait_line_runs(id, 1);
+
+    // Lengths of 1, 2 and 3 cycles, each at two phases of the fall, at line entries 41 to
+    // 141. The line carries channel words around each fall, and the rise stays clear of
+    // frame_sync.
+    for (int i = 0; i < 6; i++) begin
+      real fall_phase;
+      int length;
+      string what;
+      fall_phase = 0.1 + 0.15 * i;
+      length = 1 + i % 3;
+      wait_phase(LINE_DELAY + 40 + 20 * i, LINE_DELAY + 150);
+      what = $sformatf("main reset of %0d cycles at line entry %0d, falling %0.2f cycles after a clk edge", length,
+                       phase() + 1 - LINE_DELAY, fall_phase);
+      short_reset(fall_phase, length, what);
+      wait_main_ready();
+      for (int k = 0; k < CHANNELS; k++) bytes_before[k] = total_bytes[k];
+      bring_up(id);
+      wait_line_runs(id, 2);
+      check_resumed(id, bytes_before, what);
+    end
+    check_counters("after the short main resets");
+  endtask
+
+  // Short resets while the line carries idle entries 105 to 111 and the requests of
+  // entries 120 on are in flight
+  task automatic shortreset_return();
+    int id;
+    int entry;
+    longint bytes_before [CHANNELS];
+    string what;
+    main_reset_pulse(20);
+    id = build_tail("short_return", 136 * SLOTS / 2);
+    bring_up(id);
+    wait_line_runs(id, 1);
+    for (int i = 0; i < 3; i++) begin
+      entry = 105 + 3 * i;
+      what = $sformatf("main reset of %0d cycles at idle entry %0d", i + 1, entry);
+      wait_phase(LINE_DELAY + entry - 1, LINE_DELAY + entry - 1);
+      short_reset(0.2 + 0.25 * i, i + 1, what);
+      wait_main_ready();
+      for (int k = 0; k < CHANNELS; k++) bytes_before[k] = total_bytes[k];
+      bring_up(id);
+      wait_line_runs(id, 2);
+      check_resumed(id, bytes_before, what);
+
+      // One quarter an entry is never late
+      for (int k = 0; k < CHANNELS; k++)
+        if (events_logged(8 + k) != 0)
+          fail($sformatf("%s: channel %0d sent %0d late words after the bring-up", what, k, events_logged(8 + k)));
+    end
+    check_counters("after the short main resets with requests in flight");
+  endtask
+
+  // A commit refused for an incomplete calendar, with the main domain entering reset at
+  // each point of the access. Both reasons give ERROR, so the response must not depend
+  // on when the reset falls. Offsets count from the fabric_clk edge that takes the
+  // address, starting in the address phase.
+  task automatic shortreset_commit();
+    int id;
+    int c [CHANNELS];
+    int n [CHANNELS];
+    bit enable [CHANNELS];
+    int steps;
+    int length;
+    real offset;
+    bit error;
+    logic [31:0] value;
+    for (int k = 0; k < CHANNELS; k++) begin
+      c[k] = rate_slots(300);
+      n[k] = quarters_for(c[k]);
+    end
+    enable = '{1, 1, 1, 1};
+    build_config("short_commit", 32, 2, c, n, enable, id);
+    main_reset_pulse(20);
+    program_config(id, 0, 99);
+    reg_expect(ADDR_STATUS, 32'h0, (32'h1 << ST_MAIN_RESET) | (32'h1 << ST_CAL_COMPLETE) | (32'h1 << ST_COMMIT_PENDING),
+               "before the refused commits");
+
+    // Without a reset, to find the length of the access
+    reg_write(ADDR_CTRL, 32'h1, 1);
+    steps = int'((ahb_last_waits + 3) * 2.0 * fabric_half_ns / 0.25);
+    note($sformatf("refused commit: %0d wait states, main reset swept over %0d points", ahb_last_waits, steps + 1));
+
+    for (int step = 0; step <= steps; step++) begin
+      offset = 0.25 * step - fabric_half_ns;
+      length = 4 + step % 8;
+      while (sync_next - cycle < 80 || sync_next - cycle > SF_CYCLES - 16) @(negedge clk);
+      fork
+        reg_write_any(ADDR_CTRL, 32'h1, error);
+        begin
+          wait (ahb_htrans === 2'b10);
+          #(fabric_half_ns + offset);
+          rst_n = 1'b0;
+          #(period_ns * length);
+          rst_n = 1'b1;
+        end
+      join
+      if (!error)
+        fail($sformatf("commit with CAL_COMPLETE 0 completed OKAY, rst_n falling %0.2f ns after the address was taken and low for %0d cycles",
+                       offset, length));
+      reg_read(ADDR_STATUS, value);
+      if (value[ST_COMMIT_PENDING] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%08x right after a refused commit met by a main reset %0.2f ns into it", value, offset));
+      wait_main_ready();
+      reg_read(ADDR_STATUS, value);
+      if (value[ST_COMMIT_PENDING] !== 1'b0 || value[ST_CAL_COMPLETE] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%08x after a refused commit met by a main reset %0.2f ns into it, expected COMMIT_PENDING and CAL_COMPLETE 0",
+                       value, offset));
+    end
+    wait_cycles(2 * SF_CYCLES);
+    status_expect(ST_COMMIT_PENDING, 1'b0, "two superframes after the refused commits");
+  endtask
+
+  // +part=line, return or commit runs one part alone. With traffic running, a failed
+  // assertion of the design can stop the simulator at once, so the commit part goes first.
+  task automatic run_shortreset();
+    string part;
+    if (!$value$plusargs("part=%s", part)) part = "all";
+    if (part != "all" && part != "line" && part != "return" && part != "commit") begin
+      fail($sformatf("unknown part %s", part));
+      return;
+    end
+    if (part == "all" || part == "commit") shortreset_commit();
+    if (part == "all" || part == "line") shortreset_line();
+    if (part == "all" || part == "return") shortreset_return();
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -2155,6 +2402,7 @@ module rac_tb;
       "stall": run_stall();
       "slip": run_slip();
       "registers": run_registers();
+      "shortreset": run_shortreset();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

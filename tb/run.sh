@@ -19,6 +19,7 @@ runs=(
   "+test=stall"
   "+test=slip"
   "+test=registers"
+  "+test=shortreset"
 )
 
 # rac_pkg first, then the rest of rtl/
