@@ -91,7 +91,7 @@ Scan chains
 
 The scan flops have only an inverted output, so each chain inverts at every stage; the
 scan shift simulation of the routed top shifts a pattern through every chain and states
-each chain's length and polarity. The flops of the reset synchronizers are in no chain.
+each chain's length and polarity. The flops of the synchronizers are in no chain.
 
 Port timing
 -----------
@@ -144,7 +144,9 @@ Eufaula-RAC interface, section Resets.
 
 Inside the block each synchronizer's output passes one register beside each group of
 logic that it resets, so a main reset takes effect one cycle later than it would without
-that stage. ``clientK_credit_init`` still rises at most 6 cycles after ``rst_n`` falls. The
+that stage. A main reset lasts at least eight cycles of ``clk`` inside the block, however
+short the pulse at the pin, and a longer pulse ends two cycles after the pin rises.
+``clientK_credit_init`` still rises at most 6 cycles after ``rst_n`` falls. The
 fabric side sees the main reset through its own synchronizer, and main-domain registers
 give ERROR until ``MAIN_RESET`` reads 0.
 
@@ -162,8 +164,9 @@ carried 1,327 Gb/s.
 Software sequences
 ------------------
 
-Register accesses are 32-bit word accesses. A main-domain register adds about five fabric
-cycles of wait states, so writing the whole calendar takes about 3 us.
+Register accesses are 32-bit word accesses. A main-domain register takes 6 wait states (at
+most 9, Eufaula-RAC interface, section Register map), so writing the whole calendar takes
+about 4 us.
 
 Rate change
 ~~~~~~~~~~~
@@ -220,7 +223,7 @@ Fixed latencies
      - f + 24 + e
    * - Valid lane at the pins
      - First credit for it at the pins
-     - 4 or more
+     - 7 or more
    * - ``rst_n`` falling
      - ``clientK_credit_init`` high
      - At most 6

@@ -129,7 +129,9 @@ through ``clientK_credit``, at most 7 credits a cycle: the whole pool of 80 afte
 reset, and 80 less the words that the channel still holds after a disable.
 
 The channel keeps its own count of credits that the client holds. A valid lane that
-arrives while that count is 0 is dropped and counted in ``DROP_COUNT_K``. The channel's
+arrives while that count is 0 is dropped and counted in ``DROP_COUNT_K``. A main reset voids
+every credit that the client holds, also one returned before ``clientK_credit_init`` rises,
+and a lane that spends one is lost. The channel's
 count is never lower than the client's, because credits are counted when they leave and
 words when they arrive, so a client that keeps the rule never loses a word.
 
@@ -170,6 +172,7 @@ A word that the mapper had not written when its superframe began (an underrun) c
 stuff in all P slots and is counted in ``UNDERRUN_COUNT_K``. The bytes that it would have
 carried are kept in order and go in the next words that are written. A word that did not
 reach the scheduler's buffer by its line cycle is sent as zeros and counted in
+``LATE_COUNT_K``. An underrun word that arrives late counts in both ``UNDERRUN_COUNT_K`` and
 ``LATE_COUNT_K``.
 
 Calendar
@@ -193,8 +196,9 @@ holds the owner of quarter q.
      - Treated as idle, and counted in ``CAL_RULE_COUNT``
 
 FEC parity cycles are the last G cycles of each block of B cycles. B divides 256, and
-entry e is a parity cycle when (e mod B) is at least B - G. A parity entry is ignored: it
-issues no request, ``line_valid`` is low, and its owners are not counted.
+entry e is a parity cycle when (e mod B) is at least B - G. A parity entry is ignored, also
+an unknown code in it: it issues no request, ``line_valid`` is low, and its owners are not
+counted.
 
 The calendar rule has two parts, with parity entries counted as empty.
 
@@ -203,7 +207,9 @@ The calendar rule has two parts, with parity entries counted as empty.
 
 The second part lets any legal calendar follow any other at a swap. The scheduler checks
 both while it reads the calendar. A breach is counted once for each superframe in
-``CAL_RULE_COUNT``, and the words that it makes late are counted in ``LATE_COUNT_K``.
+``CAL_RULE_COUNT``, and the words that it makes late are counted in ``LATE_COUNT_K``, at
+most one a cycle, so a calendar that gives a channel more than 256 quarters in a
+superframe can leave late words uncounted.
 The number of quarters that a channel owns in the non-parity entries must equal its N.
 Otherwise ``N_MISMATCH_COUNT_K`` is counted once at the end of that superframe.
 
@@ -211,9 +217,11 @@ Register map
 ------------
 
 Registers are 32 bits wide, at word-aligned byte addresses on ``ahb_haddr``. Only word
-accesses (``ahb_hsize`` = 2) are accepted. The domain column says where the register lives.
-A main-domain access waits for a handshake across the clock domains, which adds about
-five fabric cycles of wait states.
+accesses (``ahb_hsize`` = 2) are accepted. Reserved bits read 0, and writes to them are
+ignored. The domain column says where the register lives.
+A main-domain access waits for a handshake across the clock domains. It has 6 wait
+states, 7 when it follows another main-domain access back to back, and at most 9 when the
+synchronizers resolve late. A fabric-domain access has one.
 
 .. list-table::
    :header-rows: 1
@@ -244,13 +252,22 @@ five fabric cycles of wait states.
        for ``frame_sync``. Bit 5 ``CAL_COMPLETE``: all 256 shadow entries were written
        since the last swap or main reset. Bit 6 ``CAL_SELECT``: which calendar memory is
        active. Bits 0 to 6 are copies from the main domain, so a main reset clears
-       ``COMMIT_PENDING`` once the reset has been copied across.
+       ``COMMIT_PENDING`` once the reset has been copied across. Each copy follows its
+       main-domain bit within at most 3 fabric cycles (2 as a rule). ``MAIN_RESET`` reads 1
+       at most 3 fabric cycles after ``rst_n`` falls, and 0 at most 5 fabric cycles after
+       the main reset ends (Resets). ``LOCKED`` reads 0 from a
+       slip or a ``REARM`` until the timer next starts with ``frame_sync``. ``HOLD`` also
+       reads 1 while the timer waits for its first ``frame_sync`` after a main reset.
    * - ``0x00C``
      - ``IRQ_STATUS``
      - RW1C
      - fabric
      - Bit 0 drop, bit 1 underrun, bit 2 late word, bit 3 calendar rule, bit 4 N mismatch,
-       bit 5 sync slip. A bit is set when its counter counts.
+       bit 5 sync slip. A bit is set by each event that its counter counts, also once the
+       counter has saturated, at most 5 fabric cycles after the count (3 or 4 as a rule).
+       An event that follows an earlier one of the same bit within 23 cycles of ``clk``
+       waits for that one's handshake and sets the bit at most 14 fabric cycles after its
+       count.
    * - ``0x010``
      - ``IRQ_ENABLE``
      - RW
@@ -304,6 +321,8 @@ five fabric cycles of wait states.
      - main
      - Row FIFO fill of channel K in rows. Bits ``[4:0]`` now, ``[12:8]`` lowest and
        ``[20:16]`` highest since the last main reset or the last read of this register.
+       Lowest and highest cover the fill up to the cycle before the read, so now can lie
+       one row outside them.
    * - ``0x400`` to ``0x7FC``
      - ``CALENDAR[e]``
      - WO
@@ -328,18 +347,23 @@ nothing.
    * - Write to ``FEC``, ``CHAN_CFG_K`` or ``CALENDAR``
      - ``COMMIT_PENDING`` is 1
    * - Write to ``CTRL`` with ``COMMIT`` set
-     - ``COMMIT_PENDING`` is 1, ``MAIN_RESET`` is 1, ``CAL_COMPLETE`` is 0, or the shadow
+     - ``COMMIT_PENDING`` is 1, ``MAIN_RESET`` is 1, ``CAL_COMPLETE`` is 0 in the main
+       domain, whose own record decides even where the ``STATUS`` copy still reads 0, or the
+       shadow
        registers hold an illegal setting: B that does not divide 256 (B = 0 included), G not
        less than B, or an enabled channel with N above 240 or C above N P
    * - Any access to a main-domain register
      - ``MAIN_RESET`` is 1, or the main domain enters reset during the access
 
-While ``fabric_rst_n`` is low the slave takes no transfer. It drives ``ahb_hresp`` low from
-the first rising edge of ``fabric_clk`` after the pin falls, and ``ahb_hreadyout`` high by
-the second. The pin is synchronized inside the block, and in the first fabric cycles after it
+While ``fabric_rst_n`` is low the slave puts no transfer into effect. It drives
+``ahb_hresp`` low from the first rising edge of ``fabric_clk`` after the pin falls, and each
+transfer presented while the pin is low is held for two wait states and then ends OKAY with
+no effect. The pin is synchronized inside the block, and in the first fabric cycles after it
 rises the main domain's status has not yet been copied across. An access that starts in that
 time, from the first cycle after the rise, is held with wait states until the copy is valid
-(at most 6 fabric cycles), and then completes as above.
+(at most 6 fabric cycles), and then completes as above. A transfer sampled at the first
+rising edge of ``fabric_clk`` after the pin rises is held and served like the others,
+provided that the rise meets the setup time of that edge.
 
 Rate change
 -----------
@@ -386,19 +410,29 @@ with it. Then it starts one every 256 cycles by itself and checks each ``frame_s
 against that phase. A pulse in any other cycle sets ``SLIP``, counts in ``SLIP_COUNT``,
 and is not followed. A write of ``CTRL.REARM`` clears ``SLIP``. The timer then finishes its
 current superframe, holds at the boundary (``HOLD`` is 1) until the next ``frame_sync``,
-and starts there. A superframe is only ever stretched, never cut. During the hold no
-request is issued and ``line_valid`` is low. A commit that is staged during a hold goes with
+and starts there. From the ``REARM`` write to the boundary, ``frame_sync`` is ignored. A
+superframe is only ever stretched, never cut. During the hold no request is issued and
+``line_valid`` is low. A commit that is staged during a hold goes with
 the start that ends the hold.
 
 Resets
 ------
 
-Each domain can be reset alone.
+Each domain can be reset alone. Each reset pin may be low for as little as one cycle of
+its own clock. When ``rst_n`` falls in cycle f and rises in cycle r of ``clk``, the main
+reset ends in cycle r + 2 or f + 8, whichever is later, so a short pulse resets the main
+domain for eight cycles. Cycle counts from a pin's edge in this section hold when the edge
+meets the setup time of the ``clk`` edge that samples it, and start one cycle later
+otherwise.
 
 A main reset clears every partition and the top's main-domain logic. All channels become
 disabled, ``clientK_credit_init`` is high from at most 6 cycles after ``rst_n`` falls until the
-channel is enabled again, and ``line_valid`` is low. The row FIFOs, the staging registers,
-the pending bit, the calendar select and the record of written shadow entries are cleared.
+channel is enabled again, and ``line_valid`` is low and ``line_data`` zero from at most 2
+cycles after ``rst_n`` falls until the first calendar swap after the reset.
+``frame_sync`` is ignored from cycle f to the cycle in which the main reset ends, and the
+first pulse that the timer can take is in the cycle after it. The row FIFOs, the staging
+registers, the pending bit, the calendar select and the record of written shadow entries
+are cleared.
 The fabric registers keep their values. Until the main domain's reset has been copied
 across, ``MAIN_RESET`` is 1 and main-domain accesses get ERROR. Software must then rewrite
 all 256 shadow entries and commit again. The timer waits for the next ``frame_sync``.
@@ -429,7 +463,7 @@ Where requests meet
    * - AHB access during the main reset
      - ERROR for main-domain registers. Fabric registers work.
    * - AHB access during the fabric reset
-     - Not taken.
+     - Held for two wait states, then OKAY with no effect.
    * - Request against the bank swap in a channel
      - ``req_sof`` and ``req_valid`` in one cycle: the request reads word 0 of the new bank.
    * - Mapper write against ``req_sof``

@@ -169,9 +169,11 @@ takes 12 cycles.
 
 The pool also sets how long the credit loop may be. A 400G client needs 8,678 / 8 =
 1,084.75 words per superframe, 4.24 words per cycle, and 80 credits sustain that over a
-loop of at most 80 / 4.24 = 18.9 cycles. The channel uses 4 cycles from a valid lane at
-its pins to the first credit for it, which leaves the client up to 14 cycles from a credit
-at its pins to the lane that spends it.
+loop of at most 80 / 4.24 = 18.9 cycles. The first credit for a lane comes 7 cycles after
+the valid lane at the channel's pins, and a row's credits wait for the mapper and for the
+rest of the row's lanes, which makes the channel's part of the loop about 9 cycles. That
+leaves the client up to 9 cycles from a credit at its pins to the lane that spends it. At
+14 cycles the pool carries about 1,330 Gb/s of the four clients' 1,600.
 
 Counters and fill monitors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +386,15 @@ to cross the whole strip in one cycle to every flop that it resets. Instead it f
 register for each group of consumers, placed beside the group: the timer, the crossings,
 the counters, the fill monitors, the swap station, each eighth of the line station, and
 the head of each partition's reset chain. Every consumer is then one cycle further from
-the synchronizer than it would be without the stage, so the groups keep their order. The
+the synchronizer than it would be without the stage, so the groups keep their order.
+
+The groups enter reset within three cycles of each other but leave it up to four cycles
+apart, so a main reset must last long enough for all of them to be in reset together. A
+pulse of one or two cycles at ``rst_n`` would release the line station before the
+scheduler had been reset, and the scheduler's last words would reach the pins. The main
+synchronizer therefore keeps its output low until the reset is eight cycles old, counted
+from its fall by a short history of its own output. A longer pulse is released two cycles
+after the pin rises, as a plain synchronizer releases it. The
 counters' event registers have no reset, so that a lane dropped in the first cycle after
 the reset ends still reaches the counters when they leave reset a cycle later.
 ``clientK_credit_init`` still rises within the 6 cycles after ``rst_n`` falls that the
@@ -777,8 +787,9 @@ The cells' power comes from the activity of the sustained workload run.
 Test
 ----
 
-Every flop is a scan flop except the two stages of each synchronizer, which stay out of
-the chains because their first stage samples an asynchronous input. There are 44 chains
+Every flop is a scan flop except the flops of the synchronizer modules (``sync_bit`` and
+``reset_sync``), which stay out of the chains because their first stage samples an
+asynchronous input. The flow finds them by module in the RTL's hierarchy, not by name. There are 44 chains
 (Eufaula-RAC interface, section Scan chains). Each channel copy and the scheduler have
 eight, and the top has two in each clock domain, so no chain mixes clocks. Chains are
 stitched by location after the first global placement, and no chain ends on a
