@@ -47,10 +47,20 @@ define layout_run
 	  > $(LAYOUT_BUILD)/$(1)/$(3).log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
-# Only the floorplan reads the netlist (and at the top the abstracts), and
-# only the placement stages time it
+# Synchronizer instances of a level, by module, from its elaborated RTL. The
+# partitions laid out on their own are not entered.
+layout_synchronizers = $(SYNTH_BUILD)/$(1)/synchronizers.txt
+LAYOUT_RTL ?= rtl/rac_pkg.sv $(filter-out rtl/rac_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.v))
+
+$(SYNTH_BUILD)/%/synchronizers.txt: $(SYNTH_BUILD)/%/synth.v
+	$(PYTHON) scripts/synchronizers.py --top $* \
+	  $(if $(filter rac_top,$*),$(addprefix --stop ,$(LAYOUT_PARTITIONS))) --out $@ $(LAYOUT_RTL)
+
+# Only the floorplan reads the netlist (and at the top the abstracts), the
+# scan swap reads the synchronizers, and only the placement stages time it
 layout_inputs = $(if $(filter 1_floorplan,$(2)),$(call layout_netlist,$(1)) \
   $(if $(filter rac_top,$(1)),$(layout_abstracts))) \
+  $(if $(filter 1_scan,$(2)),$(call layout_synchronizers,$(1))) \
   $(if $(filter 2_%,$(2)),$(call layout_sdc,$(1)))
 
 define layout_stage_rules

@@ -5,10 +5,24 @@ read_db $build_dir/1_grid.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Synchronizer instances, listed from the RTL's hierarchy by module. Their
+# flops stay out of the chains, since a scan multiplexer in front of a first
+# stage eats into its settling time.
+set synchronizers {}
+set list_file [open [file join [file dirname $::env(NETLIST)] synchronizers.txt]]
+foreach line [split [read $list_file] "\n"] {
+  if {$line ne ""} {
+    lappend synchronizers "$line."
+  }
+}
+close $list_file
+
+# Instance names escape their brackets, and the list does not
 proc excluded {name} {
-  global scan_exclude
-  foreach pattern $scan_exclude {
-    if {[string match $pattern $name]} {
+  global synchronizers
+  set plain [string map {\\ {}} $name]
+  foreach prefix $synchronizers {
+    if {[string first $prefix $plain] == 0} {
       return 1
     }
   }

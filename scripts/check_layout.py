@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+import synchronizers
+
 # Targets of each level. The flow's settings must agree with them, and the
 # placed design must meet them.
 TARGETS = {
@@ -503,17 +505,23 @@ def scan_input_loads(net, design, masters, loads, pin_net):
     return stray
 
 
-def check_chains(report, design, masters, settings, targets):
+def check_chains(report, design, masters, settings, targets, synchronizer_paths):
     pin_net, drivers = connectivity(design, masters)
     loads = {}
     for net, terminals in design["nets"].items():
         loads[net] = terminals
     scan_flops = {name for name, component in design["components"].items()
                   if component["master"].startswith("SDF")}
-    excluded_patterns = tcl_words(settings.get("scan_exclude", ""))
-    excluded = {name for name, component in design["components"].items()
-                if component["master"].startswith(("DFF", "SDF"))
-                and any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in excluded_patterns)}
+    registers = {name for name, component in design["components"].items()
+                 if component["master"].startswith(("DFF", "SDF", "ASYNC_DFF"))}
+    excluded = set()
+    for path in synchronizer_paths:
+        stages = {name for name in registers if plain(name).startswith(path + ".")}
+        if not stages:
+            report.fail("chains", f"the synchronizer {path} has no flop in the layout")
+        excluded |= stages
+    for name in sorted(excluded & scan_flops):
+        report.fail("chains", f"the synchronizer stage {plain(name)} is a scan flop")
     chains = tcl_words(setting(settings, "scan_chains"))
     seen = set()
     counts = {}
@@ -579,7 +587,7 @@ def check_chains(report, design, masters, settings, targets):
             report.fail("chains", f"{found} chains on {domain}, the target is {expected}")
     for domain, lengths in counts.items():
         report.note(f"{domain}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
-    report.note(f"{len(excluded)} synchronizer stages kept out of the chains")
+    report.note(f"{len(excluded)} stages of {len(synchronizer_paths)} synchronizers kept out of the chains")
 
     # Scan enable: a buffer tree, no net wider than the flow's fanout, and
     # every scan enable pin behind an even number of inverters
@@ -639,7 +647,7 @@ def check_partition_ports(report, design, masters):
     report.note(f"{direct} client ports run straight to one partition pin each")
 
 
-def check(level, design, masters, settings):
+def check(level, design, masters, settings, synchronizer_paths):
     targets = TARGETS[level]
     report = Report(level)
     check_settings(report, settings, targets)
@@ -653,14 +661,14 @@ def check(level, design, masters, settings):
         check_sram_pairs(report, boxes, settings)
     check_pins(report, design, masters, settings, targets)
     check_layers(report, design, targets)
-    check_chains(report, design, masters, settings, targets)
+    check_chains(report, design, masters, settings, targets, synchronizer_paths)
     return report
 
 
 # Faults that the check must find, one at a time, on a copy of a good design
-def faults(level, design, masters, settings):
+def faults(level, design, masters, settings, synchronizer_paths):
     if level == "rac_top":
-        yield from top_faults(design, masters)
+        yield from top_faults(design, masters, synchronizer_paths)
         return
     boxes = macro_boxes(design, masters)
     macro = sorted(boxes)[0]
@@ -685,7 +693,12 @@ def faults(level, design, masters, settings):
     yield "cell in a keep-out", lambda d: d["components"][cell].update(x=box[0] - 0.2, y=box[1])
 
 
-def top_faults(design, masters):
+def top_faults(design, masters, synchronizer_paths):
+    stage = next(name for name, c in sorted(design["components"].items())
+                 if c["master"].startswith("DFF")
+                 and any(plain(name).startswith(path + ".") for path in synchronizer_paths))
+    yield "synchronizer stage swapped to a scan flop", lambda d: d["components"][stage].update(
+        master="SDFHx4_ASAP7_75t_R")
     port = next(name for name, pin in sorted(design["pins"].items())
                 if not pin["special"] and plain(name).startswith("client0_data["))
     gate = next(name for name, c in sorted(design["components"].items())
@@ -721,13 +734,20 @@ def main():
         raise SystemExit(f"check_layout: missing {args.def_path}")
     design = read_def(args.def_path)
 
-    report = check(args.level, design, masters, settings)
+    # The synchronizers come from the RTL's hierarchy, by module, and not from
+    # the flow's settings. The top does not look inside its partitions.
+    rtl = ["rtl/rac_pkg.sv"] + sorted(path for path in glob.glob("rtl/*.sv") if path != "rtl/rac_pkg.sv")
+    rtl += sorted(glob.glob("tb/models/*.v"))
+    partitions = [level for level in TARGETS if level != "rac_top"] if args.level == "rac_top" else []
+    synchronizer_paths = synchronizers.instances(args.level, rtl, partitions)
+
+    report = check(args.level, design, masters, settings, synchronizer_paths)
     if args.selftest:
         missed = []
-        for label, damage in faults(args.level, design, masters, settings):
+        for label, damage in faults(args.level, design, masters, settings, synchronizer_paths):
             broken = copy.deepcopy(design)
             damage(broken)
-            result = check(args.level, broken, masters, settings)
+            result = check(args.level, broken, masters, settings, synchronizer_paths)
             found = [line for line in result.failures if line not in report.failures]
             print(f"{label}: {found[0] if found else 'not caught'}")
             if not found:

@@ -37,7 +37,6 @@ set grid_pin_layer M6
 
 # Scan
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
-set scan_exclude {}
 
 # Placement
 set place_density 0.66

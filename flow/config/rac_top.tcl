@@ -62,9 +62,10 @@ set bump_columns 30
 set bump_rows 5
 set bump_pad 16.0
 
-# Scan: every flop in a synchronizer wrapper stays out of the chains
+# Scan. The flops of every synchronizer instance stay out of the chains,
+# found by module in the RTL's hierarchy (synchronizers.txt beside the
+# netlist).
 set scan_chains {clk {40 41} fabric_clk {42 43}}
-set scan_exclude {*.u_sync_*.* u_reset_sync.*}
 
 # Placement
 set place_density 0.50
