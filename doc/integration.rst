@@ -87,7 +87,7 @@ Scan chains
    * - 42, 43
      - the top's own flops
      - ``fabric_clk``
-     - 186
+     - 181
 
 The scan flops have only an inverted output, so each chain inverts at every stage; the
 scan shift simulation of the routed top shifts a pattern through every chain and states

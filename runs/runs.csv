@@ -94,3 +94,9 @@ release_1_2 variant A (sign-off slack clocks electrical),rac_top,sign-off,11.9,n
 release_1_2 release run (sign-off),rac_channel,sign-off,14.1,n/a,9.9,n/a,n/a,7330.4,d7358f5
 release_1_2 release run (sign-off),rac_sched,sign-off,5.1,n/a,9.1,n/a,n/a,5509.7,d7358f5
 release_1_2 release run (sign-off),rac_top,sign-off,11.9,n/a,9.8,n/a,n/a,3879.0,d7358f5
+short_main_reset new layout (flow),rac_channel,5_eco,13.92,0.0,9.93,n/a,0,7330.4,046d48b
+short_main_reset new layout (flow),rac_sched,5_eco,4.99,0.0,9.56,n/a,0,5509.7,046d48b
+short_main_reset new layout (flow),rac_top,5_eco,2.19,0.0,8.41,n/a,0,3776.4,046d48b
+short_main_reset make signoff (sign-off),rac_channel,sign-off,14.1,n/a,9.9,n/a,n/a,7330.4,046d48b
+short_main_reset make signoff (sign-off),rac_sched,sign-off,5.1,n/a,9.1,n/a,n/a,5509.7,046d48b
+short_main_reset make signoff (sign-off),rac_top,sign-off,23.7,n/a,8.4,n/a,n/a,3776.6,046d48b

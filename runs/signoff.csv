@@ -29,16 +29,16 @@ rac_sched,timed_endpoints,36896
 rac_sched,wire_length_um,423619
 rac_top,bench_cycles,11702
 rac_top,bench_payload_gbps,1600.2
-rac_top,cell_area_um2,3878.98
+rac_top,cell_area_um2,3776.6
 rac_top,core_area_um2,129472
 rac_top,die_area_um2,131704
 rac_top,excepted_endpoints,892
 rac_top,exceptions,17
-rac_top,hold_slack_ns,0.009757
+rac_top,hold_slack_ns,0.008395
 rac_top,max_delays_ns,7.6779
 rac_top,period_ns,0.6779
-rac_top,power_mw,374.006
-rac_top,setup_slack_ns,0.011899
-rac_top,synth_cells,11977
-rac_top,timed_endpoints,25056
-rac_top,wire_length_um,636170
+rac_top,power_mw,373.905
+rac_top,setup_slack_ns,0.023685
+rac_top,synth_cells,11941
+rac_top,timed_endpoints,25050
+rac_top,wire_length_um,632707
