@@ -16,9 +16,10 @@ recovery (commits 1342060 and 5c47cb4). J1 to J8 come from a read of release 1.1
 df7fd16) as an integrator would read it. Each finding has been fixed in the
 plan or the Eufaula-RAC interface unless the table gives a reason.
 
-Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All eleven
-runs pass at commit 956075d, with ``bash tb/run.sh`` and with the sign-off command's bench
-check. The RTL's assertions are compiled into every run. In ``chan_buffer`` each return
+Runs of the top-level testbench are named by their plusargs (``+test=NAME``). All twelve
+runs pass at commit 046d48b, with ``bash tb/run.sh`` and with the sign-off command's bench
+check. The RTL's assertions are compiled into every run, and each starts once the reset has
+been off for as many cycles as it looks back. In ``chan_buffer`` each return
 follows its request by two cycles and no SRAM is read and written in one cycle. In
 ``sched_request`` each return comes 6 cycles after its request and no return buffer
 overflows. In ``rac_top``, ``commit`` and ``sf_start`` reach all five partitions in the
