@@ -112,6 +112,9 @@ top on the same build (00:37 to 01:02 UTC)::
    AIMS: 5 met, 3 missed
    SIGNOFF PASS rac_top: 30 passed; not applicable: frozen, antenna, faults, record
 
+A run of ``.ci/run`` on a clean clone of d9cef80 with an empty home (02:09 to 02:38 UTC)
+passed, and its routed top is byte for byte the DEF that the sign-off judged.
+
 The first top run failed only on the record, which held the 1.2 candidate's figures. The
 record run wrote the new ones into ``runs/signoff.csv``.
 
