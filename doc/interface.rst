@@ -353,7 +353,12 @@ nothing.
        registers hold an illegal setting: B that does not divide 256 (B = 0 included), G not
        less than B, or an enabled channel with N above 240 or C above N P
    * - Any access to a main-domain register
-     - ``MAIN_RESET`` is 1, or the main domain enters reset during the access
+     - ``MAIN_RESET`` is 1, the main domain is in reset at the rising edge of ``fabric_clk``
+       that takes the address, or ``rst_n`` falls less than 3 fabric cycles after that edge,
+       one more for each wait state above 6 that the access would have without the reset.
+       An access during which ``rst_n`` falls later ends as it would without the reset, and
+       took effect before it. A fall that misses the setup time of the last edge counted can
+       give either.
 
 While ``fabric_rst_n`` is low the slave puts no transfer into effect. It drives
 ``ahb_hresp`` low from the first rising edge of ``fabric_clk`` after the pin falls, and each
@@ -460,7 +465,7 @@ Where requests meet
    * - Client lane against a credit return in the same cycle
      - Both count. The channel's count rises by the credits sent and falls by the lanes
        accepted.
-   * - AHB access during the main reset
+   * - AHB access whose address is taken during the main reset
      - ERROR for main-domain registers. Fabric registers work.
    * - AHB access during the fabric reset
      - Held for two wait states, then OKAY with no effect.
