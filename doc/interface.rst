@@ -220,8 +220,8 @@ Registers are 32 bits wide, at word-aligned byte addresses on ``ahb_haddr``. Onl
 accesses (``ahb_hsize`` = 2) are accepted. Reserved bits read 0, and writes to them are
 ignored. The domain column says where the register lives.
 A main-domain access waits for a handshake across the clock domains. It has 6 wait
-states, 7 when it follows another main-domain access back to back, and at most 9 when the
-synchronizers resolve late. A fabric-domain access has one.
+states, 6 or 7 when it follows another main-domain access back to back, and at most 9 when
+the synchronizers resolve late. A fabric-domain access has one.
 
 .. list-table::
    :header-rows: 1
